@@ -1,0 +1,344 @@
+Sort-reduce accumulator
+=======================
+
+The sort-reduce accumulator (level ``sra``, top module ``sra``) is one of the eight community-gain
+accumulators of the graph offload card. For every vertex of a batch it adds up the edge weights towards
+each neighbouring community and reports the community move with the best modularity gain, as one step
+of Louvain community detection. Edge records arrive from the gather engine at eight records per cycle
+on a 512-bit AXI4-Stream. Each chunk of W records is sorted on slot and community, equal keys are
+summed, and eight gain lanes compare every candidate community against staying put. Results leave on
+a 256-bit AXI4-Stream. The block is implemented flat in ASAP7 with a core clock of 1.4 GHz (714 ps).
+
+W, the sorter width, is 16. The block contains 20 SRAM macros: sixteen ``fakeram7_128x64`` in the
+vertex table and four ``fakeram_256x128`` in the spill buffer.
+
+Data formats
+------------
+
+All quantities are unsigned fixed point unless stated. A weight is UQ8.8 (16 bits, units of 1/256).
+A community total is the community's total degree divided by 2m, in UQ0.16.
+
+.. list-table:: Edge record, 64 bits, lane i of ``rec_tdata`` is bits 64i+63 to 64i
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 63:54
+     - slot of the vertex in the batch
+     - 0 to 1023
+   * - 53:32
+     - neighbour community c
+     - 22 bits
+   * - 31:16
+     - edge weight w
+     - UQ8.8
+   * - 15:0
+     - community total tot(c)
+     - UQ0.16
+
+.. list-table:: Vertex descriptor, 128 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 127:106
+     - current community C
+     - 22 bits
+   * - 105:80
+     - weighted degree k
+     - UQ18.8, 26 bits
+   * - 79:64
+     - total of C, T (the vertex included)
+     - UQ0.16
+   * - 63:48
+     - k divided by 2m, kn
+     - UQ0.16
+   * - 47:0
+     - reserved, written as zero and ignored
+     -
+
+The descriptor carries the degree twice because the gain needs the raw degree k against each
+candidate total, while the stay term needs T less the vertex's own share k/2m. The descriptor ingress
+stores T' = T - kn, or zero when kn is larger than T, in place of T.
+
+.. list-table:: Result, 64 bits, lane j of ``res_tdata`` is bits 64j+63 to 64j
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - batch number
+   * - 55:46
+     - slot
+   * - 45
+     - moved: the vertex should join ``community``
+   * - 44
+     - overflow: the vertex's partial sums did not fit the spill buffer, and the host must recompute it
+   * - 43:22
+     - community: the destination when moved is set, else zero
+   * - 21:0
+     - gain: g(best) minus the stay term in UQ14.8, saturated at 2^22 - 1, when moved is set, else zero
+
+Gain arithmetic
+---------------
+
+For a vertex with descriptor (C, k, T, kn) and T' as above, w(c) is the sum of the weights of its
+records towards community c, saturated at 2^26 - 1 (UQ18.8). All products are truncated.
+
+* The penalty of a candidate c is p(c) = floor(k x tot(c) / 2^16), in UQ18.8.
+* The gain of a candidate c other than C is g(c) = w(c) - p(c), a signed 27-bit number.
+* The stay term is s = w(C) - floor(k x T' / 2^16), where w(C) is zero when the vertex has no record
+  towards C.
+* The best candidate is the c other than C with the largest g(c). Equal gains go to the smallest
+  community number.
+* The vertex moves when a best candidate exists and g(best) > s.
+
+A vertex with no records in the batch, a vertex whose records all point to C, and an overflowed vertex
+get a result with moved clear. An overflowed vertex has overflow set and community and gain zero.
+
+Batches
+-------
+
+A batch holds N vertices in slots 0 to N - 1, with N from 1 to 1,024. Both streams carry the 8-bit
+batch number in ``tuser``, the same on every beat of a batch.
+
+* Descriptors come one per beat in slot order, 0 first, with ``desc_tlast`` on slot N - 1.
+* Records come eight per beat, in non-decreasing slot order, every slot below N. Every beat but the
+  last of a batch is full. The last (``rec_tlast``) holds 1 to 8 records in lanes 0 upwards, or none
+  for a batch without records. ``rec_tkeep`` is all ones for a record that is present and all zeros
+  for one that is not.
+* Results come four per beat. Every vertex of the batch gets exactly one result. The results of
+  vertices of degree W or less leave in slot order, together with the stay results of vertices without
+  records. The result of a spilled vertex (degree above W) leaves when its drain ends, possibly after
+  results of the next batch. ``res_tlast`` marks the beat that holds the last result of a batch, which
+  is always the beat's last valid lane.
+
+The block keeps an expected batch number for each input stream. After a core reset both are set to
+the ``RESTART_BATCH`` register. A beat whose ``tuser`` differs from its stream's expected number is
+accepted and discarded, and counted. A descriptor beat of the expected batch is written to the table
+buffer of the batch's parity when that buffer is free, and waits otherwise. A record beat of the
+expected batch is accepted once the descriptors of all of its slots are written. Each stream's
+expected number advances on its ``tlast``. So after a reset in mid-batch, the rest of the interrupted
+batch is discarded on both streams until the host sends the restart batch.
+
+The vertex table has two buffers, one for each batch parity. A buffer is free again when every result
+of the batch that used it has left the block, spilled vertices included.
+
+Data flow and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - record ingress
+     - ``rec_ingress``
+     - skid register on the record stream, batch check and discard, descriptor wait
+   * - descriptor ingress
+     - ``desc_ingress``
+     - skid register on the descriptor stream, T' and table write to the free buffer
+   * - vertex table
+     - ``vertex_table``
+     - sixteen ``sram_128x64``, buffer = batch parity, bank = slot[2:0], address = slot[9:3]
+   * - chunk builder
+     - ``chunk_builder``
+     - packs whole vertices of degree W or less into chunks, cuts larger ones into pieces, lends
+       empty chunk slots to the spill manager
+   * - sorter
+     - ``bitonic_sorter``, ``sort_rank``, ``compare_swap``, ``key_compare``
+     - W-lane bitonic network, one rank per pipeline stage
+   * - reducer
+     - ``segment_reducer``
+     - sums the weights of equal keys and marks the last lane of each key and each vertex
+   * - spill manager
+     - ``spill_manager``
+     - four ``sram_256x128``, hashed buckets of W pairs for the one open spilled vertex
+   * - candidate queue
+     - ``candidate_queue``
+     - 64 entries, takes a reduced chunk, releases groups of up to eight to the gain lanes
+   * - gain stage
+     - ``gain_lane`` x8, ``vertex_best``
+     - penalty, gain and stay term per candidate, best candidate per vertex, stay results for vertices
+       without records
+   * - result packer
+     - ``result_packer``
+     - result FIFO, four results per beat, ``res_tlast``
+   * - registers
+     - ``csr_regs``, ``csr_counters``
+     - AXI4-Lite slave on ``csr_clk``, configuration, status, interrupt, event counters
+   * - memory BIST
+     - ``mbist_ctrl``
+     - March C- on all 20 macros
+   * - wrappers
+     - ``sram_128x64``, ``sram_256x128``, ``clock_gate``, ``reset_pipe``
+     - macro with BIST mux and idle gating, kit clock gate, pipelined reset
+
+Sorter lane
+^^^^^^^^^^^
+
+A sorter lane carries 76 bits: a valid bit, the 33-bit key {batch parity, slot, community}, a 26-bit
+weight sum and the 16-bit community total. Empty lanes sort after every valid one. The parity is the
+top bit of the key, so the partial sums of a spilled vertex of batch b never merge with a record of
+batch b + 1 that has the same slot and community. A fresh record enters with its weight as the weight
+sum.
+
+Every chunk also carries a sideband that no compare touches.
+
+.. list-table:: Chunk sideband
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - kind
+     - 2
+     - 0 fresh (whole vertices of degree W or less), 1 piece of a spilled vertex, 2 compaction pass of a
+       spill bucket, 3 drain pass of a spill bucket
+   * - mark
+     - 1
+     - fresh: end of batch, with no lanes valid; piece: last piece of the vertex; drain: end of the
+       vertex's drain, with no lanes valid
+   * - overflow
+     - 1
+     - drain end: the spilled vertex overflowed
+   * - parity
+     - 1
+     - batch parity of the chunk
+   * - slot
+     - 10
+     - piece, drain: the spilled vertex's slot
+   * - bucket
+     - 7
+     - compaction, drain: the bucket
+
+The sort network has log2(W)(log2(W) + 1)/2 = 10 ranks. Each rank is one register stage, so a chunk
+takes 10 cycles from the sorter's input register to its output register, against the specification's
+limit of 11. The reducer adds three stages, the first of which compares adjacent keys.
+
+Chunk builder
+^^^^^^^^^^^^^
+
+The chunk builder keeps accepted records in a ring of 32 entries, four beats, written a beat at a time.
+A record's last-of-vertex flag is known once the next record or ``rec_tlast`` has arrived. A chunk is
+the window of up to W records from the ring's head, cut after the last record whose last-of-vertex flag
+is set, so it contains only whole vertices. The sorter does not care about lane order, so window
+position p goes to lane p mod W and no shifter is needed.
+
+* A fresh chunk is issued when the window holds W records with known flags, or when the batch's last
+  record is in the ring. So chunks are packed as fully as the vertices allow, and the chunk cycles in
+  between carry no fresh record.
+* When the W records from the head all belong to one vertex, that vertex has a degree above W and is
+  spilled. Its records go out as pieces of W records, each a chunk of its own, and the last piece
+  holds the rest. A spilled vertex starts only when the spill manager is idle.
+* After the last record of a batch, a fresh chunk with mark set and no lanes valid closes the batch.
+* A chunk cycle with no fresh chunk and no piece goes to the spill manager, which may fill it with a
+  compaction or drain pass.
+
+Two consecutive fresh chunks hold more than W records, so fresh chunks average more than eight
+records and the sorter keeps up with the input while about half of the chunk cycles stay free.
+
+Spill buffer
+^^^^^^^^^^^^
+
+The spill buffer holds the partial sums of one spilled vertex as pairs {community, weight sum,
+total}, 64 bits each, two to a 128-bit word. It has 128 buckets of W pairs (eight words). Word j of
+bucket b lies in macro j mod 4 at address 2b + j div 4, so a whole bucket is read in two cycles. A
+community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
+
+* The pairs of each piece leave the reducer into a landing FIFO of four chunks. They are taken in
+  order, which is ascending community within a piece. A pair is written with the next pair of the same
+  piece as one word when both go to the same bucket, else with an empty partner, because the macros
+  have one port and no write mask.
+* A bucket whose used words reach four is compacted: its words are read and sent as one chunk through
+  a free chunk slot, and the reduced pairs are written back over the words that were read. Pairs that
+  arrive meanwhile go to other free words of the bucket. A pair whose bucket has no free word waits
+  for the compaction, and starts one if none is in flight.
+* A bucket always passes whole through one chunk, so equal communities are always summed.
+* The vertex overflows when a word must be written to a bucket that already holds 15 or more
+  distinct communities. Such a bucket has no free word, and compacting it cannot free one, while a
+  bucket of 14 or fewer always has a free word once compacted. So the outcome depends only on the
+  sequence of pairs, not on when compactions happen. The vertex's remaining pairs are dropped and it
+  gets an overflow result.
+* When the last piece's pairs have landed and no compaction is in flight, every bucket in use passes
+  once more as a drain pass, and its reduced pairs go to the candidate queue as the vertex's final
+  candidates. A drain-end chunk then closes the vertex. The buckets are then empty and the next spilled
+  vertex may start.
+
+The landing FIFO and the candidate queue stall the chunk builder, sorter and reducer through their
+clock-gate enables when either could not take two more chunks. Only a spilled vertex whose pieces
+reduce poorly fills the landing FIFO, so the stall holds the spilled vertex's own input. The stall is
+registered, so the two chunks of margin cover the chunk in the reducer's last stage and the one that
+the stall's own cycle lets through.
+
+Gain stage and results
+^^^^^^^^^^^^^^^^^^^^^^
+
+The candidate queue takes the reduced lanes of fresh and drain chunks, in lane order, and one marker
+entry for each end-of-batch chunk, last piece and drain end. It releases up to eight entries a cycle in
+order. A group stops before an entry whose slot differs from an earlier slot of the group in the same
+bank, so every bank is read once per group.
+
+Each gain lane reads the vertex entry {k, C, T'} for its candidate's slot from the buffer of its
+parity, and computes p(c) and the stay penalty. ``vertex_best`` keeps the best candidate and w(C) of the
+vertex in progress, and separately those of the spilled vertex being drained. It emits stay results for
+the slots between vertices that have records, skips the slot of each spilled vertex at its last-piece
+marker, and fills the batch up to N - 1 at the end-of-batch marker. The spilled vertex's result leaves
+at its drain-end marker.
+
+Every result goes through the result FIFO of the packer, which sends up to four a beat and never
+waits for ``res_tready`` to send a beat that it has.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - port, west edge
+     - 714 ps
+     - everything but the register file
+   * - ``csr_clk``
+     - kit clock gate on ``clk``, enabled by ``csr_clk_en`` registered without reset
+     - 1,428 ps, edges 1 2 5 of ``clk``
+     - AXI4-Lite slave and configuration registers
+   * - ``clk`` in scan shift
+     - same port
+     - 10 ns
+     - every scan flop, every clock gate open through ``scan_en``
+
+The system clock controller drives ``csr_clk_en`` high in alternate cycles, also through both resets.
+Both domains are timed together, and no path between them is asynchronous.
+
+``rst_n`` resets the core domain and ``csr_rst_n`` the register domain. Both are synchronous and active
+low, registered at the pin and distributed by ``reset_pipe``. The registered reset is ORed into every
+clock-gate enable of its domain, so that it reaches every gated flop.
+
+* While the core is in reset, ``rec_tready``, ``desc_tready``, ``res_tvalid`` and ``mbist_done`` are
+  low. The register domain keeps its configuration, answers reads of the core counters with zero, and
+  answers writes that set ``COUNT_CLEAR`` or ``BIST_START`` with SLVERR and no effect.
+* While the register domain is in reset, its AXI4-Lite ready and valid outputs are low and
+  ``csr_irq`` is low. The core keeps streaming, and takes the registers' reset values as its
+  configuration.
+
+The modes are ``func`` (``scan_en`` 0) and ``shift`` (``scan_en`` 1 by case analysis, 100 MHz). Scan
+is full scan in 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, stitched by location after
+global placement.
+
+Clock gating
+^^^^^^^^^^^^
+
+Every pipeline register bank is behind a kit clock gate whose enable is its stage's valid, ORed with
+the registered reset. Root gates for the sorter, reducer, gain stage and spill manager are enabled by
+an early term of the ingress registers, one cycle ahead, ORed with the region's own occupancy and with
+the reset. The gain stage and result packer are enabled while the candidate queue, any gain stage or
+the result FIFO holds data, never by ``res_tready``, which only stalls. Each SRAM wrapper holds
+``ce_in`` low and its clock gated when the macro is idle.

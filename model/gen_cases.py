@@ -1,0 +1,584 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import sra_model as sra
+from sra_model import Descriptor, Record, W, WEIGHT_MAX, COMMUNITY_MAX
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+FORMAT_VERSION = 1
+UNIT = 256
+TWO_M = 1000 * UNIT
+
+
+# batch building
+
+class Batch:
+    def __init__(self, case, number, size):
+        self.case = case
+        self.number = number
+        self.descriptors = [None] * size
+        self.neighbours = [[] for _ in range(size)]
+
+    def __len__(self):
+        return len(self.descriptors)
+
+    def set(self, slot, descriptor, neighbours):
+        self.descriptors[slot] = descriptor
+        self.neighbours[slot] = list(neighbours)
+
+    def records(self):
+        return [Record(slot, community, weight, self.case.total(community))
+                for slot, group in enumerate(self.neighbours) for community, weight in group]
+
+
+class Case:
+    def __init__(self, name, seed, note):
+        self.name = name
+        self.note = note
+        self.rng = random.Random(seed)
+        self.totals = {}
+        self.batches = []
+        self.pool = sorted(self.rng.sample(range(COMMUNITY_MAX + 1), 400))
+        self.desc_stray = []
+        self.rec_stray = []
+
+    def total(self, community):
+        if community not in self.totals:
+            self.totals[community] = self.rng.randint(300, 20000)
+        return self.totals[community]
+
+    def fix_total(self, community, value):
+        if self.totals.setdefault(community, value) != value:
+            raise ValueError(f"{self.name}: community {community:#x} already has a total")
+
+    def fresh_community(self):
+        while True:
+            community = self.rng.randint(0, COMMUNITY_MAX)
+            if community not in self.totals:
+                return community
+
+    def batch(self, size, number=None):
+        if number is None:
+            number = (self.batches[-1].number + 1) & 0xFF if self.batches else 0
+        batch = Batch(self, number, size)
+        self.batches.append(batch)
+        return batch
+
+    # plain graph-like vertices
+
+    def descriptor(self, community, neighbours, extra=None):
+        rng = self.rng
+        degree = sum(weight for _, weight in neighbours) + (rng.randint(0, 2 * UNIT) if extra is None else extra)
+        degree = min(degree, WEIGHT_MAX)
+        share = min((degree << 16) // TWO_M, 0xFFFF)
+        total = max(self.total(community), share)
+        return Descriptor(community, degree, total, share)
+
+    def weight(self):
+        return self.rng.choice((UNIT, UNIT, self.rng.randint(UNIT // 4, 4 * UNIT)))
+
+    def vertex(self, batch, slot, degree, spread=None):
+        rng = self.rng
+        pool = self.pool
+        if degree == 0:
+            batch.set(slot, self.descriptor(rng.choice(pool), [], rng.randint(0, 8 * UNIT)), [])
+            return
+        spread = spread or rng.randint(1, min(degree, 6))
+        local = rng.sample(pool, spread)
+        neighbours = [(rng.choice(local), self.weight()) for _ in range(degree)]
+        home = rng.choice(local) if rng.random() < 0.7 else rng.choice(pool)
+        batch.set(slot, self.descriptor(home, neighbours), neighbours)
+
+    def listed_vertex(self, batch, slot, communities, shuffle=True):
+        communities = list(communities)
+        if shuffle:
+            self.rng.shuffle(communities)
+        neighbours = [(community, self.weight()) for community in communities]
+        batch.set(slot, self.descriptor(self.rng.choice(communities), neighbours), neighbours)
+
+    # full-range vertices
+
+    def wild_vertex(self, batch, slot, degree):
+        rng = self.rng
+        communities = [self.wild_community() for _ in range(rng.randint(1, max(1, min(degree, 8))))]
+        neighbours = [(rng.choice(communities), self.wild_value(16)) for _ in range(degree)]
+        home = rng.choice(communities) if degree and rng.random() < 0.5 else self.wild_community()
+        batch.set(slot, Descriptor(home, self.wild_value(26), self.wild_value(16), self.wild_value(16)), neighbours)
+
+    def wild_community(self):
+        community = self.rng.choice((0, COMMUNITY_MAX, self.rng.randint(0, COMMUNITY_MAX),
+                                     self.rng.randint(0, COMMUNITY_MAX), self.rng.choice(self.pool)))
+        if community not in self.totals:
+            self.totals[community] = self.wild_value(16)
+        return community
+
+    def wild_value(self, bits):
+        top = (1 << bits) - 1
+        pick = self.rng.random()
+        if pick < 0.05:
+            return 0
+        if pick < 0.1:
+            return top
+        if pick < 0.4:
+            return self.rng.randint(0, top >> self.rng.randint(1, bits - 1))
+        return self.rng.randint(0, top)
+
+    # streams
+
+    def streams(self):
+        desc = []
+        rec = []
+        for batch in self.batches:
+            desc += sra.descriptor_beats(batch.number, batch.descriptors)
+            rec += sra.record_beats(batch.number, batch.records())
+        for position, beat in sorted(self.desc_stray, key=lambda item: item[0], reverse=True):
+            desc.insert(position, beat)
+        for position, beat in sorted(self.rec_stray, key=lambda item: item[0], reverse=True):
+            rec.insert(position, beat)
+        return desc, rec
+
+
+def normal_degree(rng):
+    return 1 + sum(rng.random() < 7 / 15 for _ in range(15))
+
+
+# cases
+
+def case_workload():
+    case = Case("workload", 11, "line-rate mixture with 2% spilled vertices, descriptors sent ahead")
+    rng = case.rng
+    for _ in range(4):
+        batch = case.batch(1024)
+        for slot in range(1024):
+            if rng.random() < 0.02:
+                case.vertex(batch, slot, rng.randint(48, 256), spread=rng.randint(2, 4))
+            else:
+                case.vertex(batch, slot, normal_degree(rng))
+    return case
+
+
+def case_throughput():
+    case = Case("throughput", 12, "degrees 1 to 15 without spilled vertices")
+    rng = case.rng
+    for _ in range(4):
+        batch = case.batch(1024)
+        for slot in range(1024):
+            case.vertex(batch, slot, rng.randint(1, 15))
+    return case
+
+
+def fill(case, batch, skip=(), empty=0.1, spill=0.0, top=16):
+    rng = case.rng
+    for slot in range(len(batch)):
+        if slot in skip:
+            continue
+        if rng.random() < empty:
+            case.vertex(batch, slot, 0)
+        elif rng.random() < spill:
+            case.vertex(batch, slot, rng.randint(W + 1, 3 * W))
+        else:
+            case.vertex(batch, slot, rng.randint(1, top))
+
+
+def case_spill_few():
+    case = Case("spill_few", 13, "spilled vertices of few communities, 64 distinct, back-to-back spilled vertices")
+    rng = case.rng
+    first = case.batch(200)
+    case.vertex(first, 5, 600, spread=3)
+    case.listed_vertex(first, 50, rng.sample(case.pool, 64))
+    case.vertex(first, 120, 20, spread=2)
+    case.vertex(first, 121, 90, spread=5)
+    case.vertex(first, 199, 600, spread=3)
+    fill(case, first, skip={5, 50, 120, 121, 199})
+    second = case.batch(100)
+    case.vertex(second, 0, 77, spread=4)
+    case.listed_vertex(second, 1, sorted(rng.sample(case.pool, 64)), shuffle=False)
+    case.vertex(second, 2, 600, spread=3)
+    case.vertex(second, 3, 17, spread=1)
+    fill(case, second, skip={0, 1, 2, 3})
+    return case
+
+
+def case_spill_capacity():
+    case = Case("spill_capacity", 14, "spilled vertices of 600 to 2,100 distinct communities, bucket-occupancy boundaries")
+    rng = case.rng
+    batch = case.batch(64)
+    hubs = {}
+    for slot, count in ((3, 600), (17, 1000), (30, 1900), (44, 2100)):
+        base = rng.randint(0, COMMUNITY_MAX + 1 - count)
+        hubs[slot] = range(base, base + count)
+    hubs[57] = rng.sample(range(COMMUNITY_MAX + 1), 1000)
+    for slot, communities in hubs.items():
+        case.listed_vertex(batch, slot, communities, shuffle=False)
+    fill(case, batch, skip=set(hubs))
+
+    # bucket-occupancy boundaries, records in the listed stream order
+    same = [129 * index for index in range(128)]
+    low = list(range(1, 128))
+    high = [community for community in range(16384, 16512) if community != 16385]
+    aligned = 1 << 21
+    edges = [
+        same[:14] + same[:2] + same[14:16],
+        same[:15] + same[:1] + same[:1],
+        same[:15] + same[:1] + same[15:16],
+        same[:15] + same[:1] + low[4:5],
+        same[:14] + low[:2] + low[2:17] + same[14:16],
+        same[:14] + low[:2] + same[14:16],
+        same[:14] + high[:2] + same[14:16],
+        same[:15] + high[:2] + same[15:16],
+        same[:16],
+        same[:16] + same[:1],
+        list(range(aligned, aligned + 15 * 128)),
+        list(range(aligned, aligned + 15 * 128 + 1)),
+    ]
+    batch = case.batch(64)
+    slots = range(1, 64, 5)
+    for slot, communities in zip(slots, edges):
+        case.listed_vertex(batch, slot, communities, shuffle=False)
+    fill(case, batch, skip=set(slots[:len(edges)]))
+    return case
+
+
+def stay_vertices(case, batch):
+    rng = case.rng
+    home, other, third = rng.sample(case.pool, 3)
+    near = case.total(other)
+    slots = iter(range(32))
+
+    def put(descriptor, neighbours):
+        batch.set(next(slots), descriptor, neighbours)
+
+    # worked example: 2m = 1000, k = 10, T = 0.1, kn = 0.01, w(C) = 2, w(c) = 6 with tot(c) = 0.1
+    example = case.fresh_community()
+    case.fix_total(example, 6554)
+    own = case.fresh_community()
+    case.fix_total(own, 6554)
+    put(Descriptor(own, 10 * UNIT, 6554, 655), [(own, 2 * UNIT), (example, 6 * UNIT)])
+
+    # neighbours in C, staying wins
+    put(Descriptor(home, 4 * UNIT, 3000, 40), [(home, 3 * UNIT), (other, UNIT // 2), (other, UNIT // 4)])
+    # no neighbour in C: stay term is -k T' alone
+    put(Descriptor(home, 6 * UNIT, 20000, 100), [(other, 10), (third, 5)])
+    # every record towards C
+    put(Descriptor(home, 5 * UNIT, 8000, 300), [(home, UNIT)] * 5)
+    # k T' large, gain saturates
+    put(Descriptor(home, WEIGHT_MAX, 0xFFFF, 0), [(other, UNIT)])
+    # k T' large, candidate penalty larger still
+    heavy = case.fresh_community()
+    case.fix_total(heavy, 0xFFFF)
+    put(Descriptor(home, WEIGHT_MAX, 0xF000, 0), [(heavy, 0xFFFF)] * 3)
+    # kn above T
+    put(Descriptor(home, 3 * UNIT, 100, 900), [(home, UNIT), (other, 2 * UNIT)])
+    # best gain equal to the stay term, then one above it
+    degree = 7 * UNIT
+    gain = 2 * UNIT - sra.penalty(degree, near)
+    for step in (0, 1):
+        stay_penalty = sra.penalty(degree, 5000 - 50)
+        put(Descriptor(home, degree, 5000, 50), [(other, 2 * UNIT), (home, gain - step + stay_penalty)])
+    # no neighbour in C and a candidate exactly at -k T'
+    level = case.fresh_community()
+    case.fix_total(level, 8192)
+    put(Descriptor(home, 8 * UNIT, 8192, 0), [(level, 0)])
+    for _ in range(4):
+        case.vertex(batch, next(slots), rng.randint(1, 12))
+
+
+def case_parity_stay():
+    case = Case("parity_stay", 15, "slot 1020 spilled across the batch boundary, stay-term vertices")
+    rng = case.rng
+    shared = rng.choice(case.pool)
+    others = [c for c in case.pool if c != shared]
+    for pair in range(2):
+        early = case.batch(1024)
+        late = case.batch(1024)
+        for batch in (early, late):
+            for slot in range(1024):
+                case.vertex(batch, slot, 0)
+        stay_vertices(case, early)
+        for slot in range(40, 1020, 7):
+            case.vertex(early, slot, rng.randint(1, 16))
+        hub = [shared] + rng.sample(others, 3)
+        neighbours = [(rng.choice(hub), case.weight()) for _ in range(40 if pair == 0 else 100)]
+        early.set(1020, case.descriptor(rng.choice(hub[1:]), neighbours), neighbours)
+        if pair == 0:
+            neighbours = [(shared, case.weight()) for _ in range(5)]
+        else:
+            neighbours = [(rng.choice((shared, hub[1])), case.weight()) for _ in range(33)]
+        late.set(1020, case.descriptor(hub[2], neighbours), neighbours)
+        for slot in range(1021, 1024):
+            case.vertex(late, slot, rng.randint(1, 10))
+    return case
+
+
+def case_spill_distinct():
+    case = Case("spill_distinct", 16, "spilled vertices of 200 to 500 distinct communities")
+    rng = case.rng
+    for _ in range(2):
+        batch = case.batch(256)
+        hubs = set(rng.sample(range(256), 6))
+        for slot in hubs:
+            case.listed_vertex(batch, slot, rng.sample(range(COMMUNITY_MAX + 1), rng.randint(200, 500)))
+        fill(case, batch, skip=hubs)
+    return case
+
+
+def case_drain_stop():
+    case = Case("drain_stop", 17, "two small batches ending on a spilled vertex")
+    rng = case.rng
+    for _ in range(2):
+        batch = case.batch(64)
+        case.vertex(batch, 63, rng.randint(80, 120), spread=8)
+        case.vertex(batch, 20, 40, spread=3)
+        fill(case, batch, skip={20, 63})
+    return case
+
+
+def case_reset_core():
+    case = Case("reset_core", 18, "batches 0, 1, 9, 10 around a core reset in batch 1 with RESTART_BATCH 9")
+    for number in (0, 1, 9, 10):
+        batch = case.batch(128, number)
+        case.vertex(batch, 64, 50, spread=5)
+        fill(case, batch, skip={64}, empty=0.15, spill=0.05)
+    return case
+
+
+def case_reset_csr():
+    case = Case("reset_csr", 19, "two batches streaming through a register reset")
+    for _ in range(2):
+        fill(case, case.batch(256), spill=0.02)
+    return case
+
+
+def case_csr_bist():
+    case = Case("csr_bist", 20, "one batch for register and memory BIST checks")
+    fill(case, case.batch(32), spill=0.05)
+    return case
+
+
+def tie_vertices(case, batch, slots):
+    rng = case.rng
+    for slot in slots:
+        low, high = sorted(case.fresh_community() for _ in range(2))
+        home = case.fresh_community()
+        degree = rng.randint(0, 64 * UNIT)
+        total = rng.randint(0, 0xFFFF)
+        weight = rng.randint(0x4000, 0xBFFF)
+        if rng.random() < 0.5:
+            # same sum and total
+            other, match = total, weight
+        else:
+            # same gain from different totals
+            other = rng.randint(0, 0xFFFF)
+            match = weight - sra.penalty(degree, total) + sra.penalty(degree, other)
+        case.fix_total(low, total)
+        case.fix_total(high, other)
+        neighbours = [(low, weight), (high, match)]
+        rng.shuffle(neighbours)
+        batch.set(slot, Descriptor(home, degree, rng.randint(0, 0xFFFF), rng.randint(0, 0xFFFF)), neighbours)
+
+
+def random_batch(case, batch, records=True):
+    rng = case.rng
+    for slot in range(len(batch)):
+        pick = rng.random()
+        if not records or pick < 0.2:
+            degree = 0
+        elif pick < 0.95:
+            degree = rng.randint(1, W)
+        else:
+            degree = rng.randint(W + 1, 40)
+        if rng.random() < 0.4:
+            case.wild_vertex(batch, slot, degree)
+        else:
+            case.vertex(batch, slot, degree)
+    if records and len(batch) > 8:
+        tie_vertices(case, batch, rng.sample(range(len(batch)), min(6, len(batch) // 8)))
+
+
+def case_random(name, seed, home_saturates, strays):
+    case = Case(name, seed, "random mixture over the full field ranges")
+    rng = case.rng
+    sizes = [rng.randint(2, 400) for _ in range(4)] + [1, rng.randint(20, 80)]
+    rng.shuffle(sizes)
+    empty_batch = sizes.index(max(size for size in sizes if size < 100))
+    for index, size in enumerate(sizes):
+        batch = case.batch(size)
+        random_batch(case, batch, records=index != empty_batch)
+        if size == 1:
+            case.vertex(batch, 0, rng.randint(1, 40))
+    # weight sums that saturate, chosen so that the result shows it
+    batch = case.batch(48)
+    random_batch(case, batch)
+    target = case.fresh_community()
+    rival = case.fresh_community()
+    if home_saturates:
+        case.fix_total(target, rng.randint(0, 0xFFFF))
+        case.fix_total(rival, 0)
+        neighbours = [(target, 0xFFFF)] * 1100 + [(rival, 0xFFFF)] * 1024
+        rng.shuffle(neighbours)
+        descriptor = Descriptor(target, 1 << 16, 0x0600, 0x0100)
+    else:
+        case.fix_total(target, 0xF800)
+        neighbours = [(target, 0xFFFF)] * 1030 + [(rival, 0xFFFF) for _ in range(5)]
+        share = rng.randint(0, 0xFFFF)
+        descriptor = Descriptor(case.fresh_community(), WEIGHT_MAX, share, share)
+    batch.set(20, descriptor, neighbours)
+    if strays:
+        desc, rec = case.streams()
+        for _ in range(strays):
+            position = rng.randint(0, len(desc))
+            wrong = rng.randint(0x80, 0xFF)
+            case.desc_stray.append((position, sra.DescriptorBeat(wrong, rng.random() < 0.3,
+                                                                  rng.getrandbits(80) << 48)))
+            position = rng.randint(0, len(rec))
+            wrong = rng.randint(0x80, 0xFF)
+            case.rec_stray.append((position, sra.RecordBeat(wrong, rng.random() < 0.3, (1 << 64) - 1,
+                                                           rng.getrandbits(512))))
+    return case
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "throughput": case_throughput,
+    "spill_few": case_spill_few,
+    "spill_capacity": case_spill_capacity,
+    "parity_stay": case_parity_stay,
+    "spill_distinct": case_spill_distinct,
+    "drain_stop": case_drain_stop,
+    "reset_core": case_reset_core,
+    "reset_csr": case_reset_csr,
+    "csr_bist": case_csr_bist,
+    "random_1": lambda: case_random("random_1", 101, False, 0),
+    "random_2": lambda: case_random("random_2", 202, True, 3),
+}
+
+
+# expected values
+
+def expect_case(case):
+    desc, rec = case.streams()
+    if case.name != "reset_core":
+        outcome = sra.run(desc, rec)
+        return desc, rec, outcome.expected(), outcome.counters
+    # every batch is listed, the counters only see what follows the reset
+    expected = []
+    for batch in case.batches:
+        expected += sra.batch_results(batch.number, batch.descriptors, batch.records()).results
+    after = [batch for batch in case.batches if batch.number >= 9]
+    after_desc = [beat for batch in after for beat in sra.descriptor_beats(batch.number, batch.descriptors)]
+    after_rec = [beat for batch in after for beat in sra.record_beats(batch.number, batch.records())]
+    counters = sra.run(after_desc, after_rec, restart=9).counters
+    counters["REC_DISCARDED"] = counters["DESC_DISCARDED"] = sra.NOT_PREDICTED
+    return desc, rec, expected, counters
+
+
+# files
+
+def format_desc(beat):
+    return f"{beat.user:02x}{int(beat.last):x}{beat.data:032x}"
+
+
+def format_rec(beat):
+    return f"{beat.user:02x}{int(beat.last):x}{beat.keep:016x}{beat.data:0128x}"
+
+
+def format_expect(flags, result):
+    return f"{flags:x}{result.pack():016x}"
+
+
+def write_case(case, folder):
+    desc, rec, expected, counters = expect_case(case)
+    folder.mkdir(parents=True, exist_ok=True)
+    files = {
+        "meta.hex": [f"{value:08x}" for value in (len(desc), len(rec), len(expected), len(case.batches),
+                                                   FORMAT_VERSION)],
+        "desc.hex": [format_desc(beat) for beat in desc],
+        "rec.hex": [format_rec(beat) for beat in rec],
+        "expect.hex": [format_expect(flags, result) for flags, result in expected],
+        "counters.hex": [f"{counters[name]:08x}" for name, _ in sra.COUNTERS],
+        "meta.txt": [f"Generated by python3 model/gen_cases.py {case.name} (fixed seed); {case.note}."],
+    }
+    for name, lines in files.items():
+        (folder / name).write_text("".join(line + "\n" for line in lines))
+    return expected, counters
+
+
+def read_lines(path, digits):
+    lines = path.read_text().splitlines()
+    for number, line in enumerate(lines, 1):
+        if len(line) != digits or any(char not in "0123456789abcdef" for char in line):
+            raise ValueError(f"{path}:{number}: expected {digits} hex digits")
+    return [int(line, 16) for line in lines]
+
+
+def read_case(folder):
+    """Parse a case folder back into beats, expected entries and counters."""
+    meta = read_lines(folder / "meta.hex", 8)
+    desc = [sra.DescriptorBeat(value >> 132, bool(value >> 128 & 0xF), value & ((1 << 128) - 1))
+            for value in read_lines(folder / "desc.hex", 35)]
+    rec = [sra.RecordBeat(value >> 580, bool(value >> 576 & 0xF), value >> 512 & ((1 << 64) - 1),
+                          value & ((1 << 512) - 1))
+           for value in read_lines(folder / "rec.hex", 147)]
+    expected = [(value >> 64, sra.Result.unpack(value & ((1 << 64) - 1)))
+                for value in read_lines(folder / "expect.hex", 17)]
+    counters = dict(zip((name for name, _ in sra.COUNTERS), read_lines(folder / "counters.hex", 8)))
+    if len(meta) != 5 or meta[4] != FORMAT_VERSION or meta[:3] != [len(desc), len(rec), len(expected)]:
+        raise ValueError(f"{folder}: meta.hex does not match the files")
+    if len(counters) != len(sra.COUNTERS):
+        raise ValueError(f"{folder}: counters.hex has {len(counters)} lines")
+    return meta, desc, rec, expected, counters
+
+
+# capacity
+
+def overflow_share(count, draws, consecutive, seed=1, shuffle=False):
+    rng = random.Random(seed)
+    flagged = 0
+    for _ in range(draws):
+        if consecutive:
+            base = rng.randint(0, COMMUNITY_MAX + 1 - count)
+            communities = list(range(base, base + count))
+            if shuffle:
+                rng.shuffle(communities)
+        else:
+            communities = rng.sample(range(COMMUNITY_MAX + 1), count)
+        flagged += sra.spill_overflows(communities)
+    return flagged / draws
+
+
+def capacity_table(draws=1000, counts=(600, 1000, 1900, 2100)):
+    lines = [f"overflowed spilled vertices, {draws} draws each",
+             f"{'distinct':>9}  {'consecutive':>12}  {'shuffled':>9}  {'random':>7}"]
+    for count in counts:
+        shares = (overflow_share(count, draws, True), overflow_share(count, draws, True, shuffle=True),
+                  overflow_share(count, draws, False))
+        lines.append(f"{count:>9,}  {shares[0]:>11.1%}  {shares[1]:>9.1%}  {shares[2]:>7.1%}")
+    return "\n".join(lines)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench's case folders.")
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--capacity", action="store_true", help="print the spill capacity table")
+    parser.add_argument("--draws", type=int, default=1000)
+    args = parser.parse_args(argv)
+    if args.capacity:
+        print(capacity_table(args.draws))
+        return 0
+    unknown = [name for name in args.cases if name not in CASE_BUILDERS]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+    for name in args.cases or CASE_BUILDERS:
+        expected, counters = write_case(CASE_BUILDERS[name](), args.out / name)
+        print(f"{name}: {len(expected)} results, {counters['RECORDS']} records, "
+              f"{counters['SPILLED']} spilled, {counters['OVERFLOWS']} overflowed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,370 @@
+import filecmp
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases
+import sra_model as sra
+from sra_model import Descriptor, Record, Result, IN_ORDER, UNORDERED, W, WEIGHT_MAX, GAIN_MAX
+
+UNIT = 256
+BUCKET_ZERO = [129 * index for index in range(128)]
+LOW = list(range(1, 128))
+HIGH = [community for community in range(16384, 16512) if community != 16385]
+
+
+def result(records, descriptor, slot=0):
+    return sra.vertex_result(0, slot, descriptor, records)[0]
+
+
+def towards(pairs, slot=0):
+    return [Record(slot, community, weight, total) for community, weight, total in pairs]
+
+
+# formats
+
+def test_field_positions():
+    assert Descriptor(1, 0, 0, 0).pack() == 1 << 106
+    assert Descriptor(0, 1, 0, 0).pack() == 1 << 80
+    assert Descriptor(0, 0, 1, 0).pack() == 1 << 64
+    assert Descriptor(0, 0, 0, 1).pack() == 1 << 48
+    assert Record(1, 0, 0, 0).pack() == 1 << 54
+    assert Record(0, 1, 0, 0).pack() == 1 << 32
+    assert Record(0, 0, 1, 0).pack() == 1 << 16
+    assert Record(0, 0, 0, 1).pack() == 1
+    assert Result(1, 0).pack() == 1 << 56
+    assert Result(0, 1).pack() == 1 << 46
+    assert Result(0, 0, moved=True).pack() == 1 << 45
+    assert Result(0, 0, overflow=True).pack() == 1 << 44
+    assert Result(0, 0, community=1).pack() == 1 << 22
+    assert Result(0, 0, gain=1).pack() == 1
+    full = Result(0xFF, 0x3FF, True, True, (1 << 22) - 1, GAIN_MAX)
+    assert full.pack() == (1 << 64) - 1
+    assert Result.unpack(full.pack()) == full
+    assert Descriptor.unpack(Descriptor(0x3FFFFF, WEIGHT_MAX, 0xFFFF, 0xFFFF).pack() | 0xFFFF) == \
+        Descriptor(0x3FFFFF, WEIGHT_MAX, 0xFFFF, 0xFFFF)
+    with pytest.raises(ValueError):
+        Record(1024, 0, 0, 0)
+
+
+def test_record_beats():
+    records = [Record(slot, 0x100 + slot, UNIT, 7) for slot in range(9)]
+    beats = sra.record_beats(3, records)
+    assert [(beat.user, beat.last, beat.keep) for beat in beats] == [(3, False, (1 << 64) - 1), (3, True, 0xFF)]
+    assert beats[0].data & ((1 << 64) - 1) == records[0].pack()
+    assert beats[0].data >> 448 == records[7].pack()
+    assert beats[1].data == records[8].pack()
+    assert sra.record_beats(4, []) == [sra.RecordBeat(4, True, 0, 0)]
+
+
+# gain arithmetic
+
+def test_stay_total():
+    assert Descriptor(0, 0, 1000, 300).stay_total == 700
+    assert Descriptor(0, 0, 300, 300).stay_total == 0
+    assert Descriptor(0, 0, 300, 301).stay_total == 0
+
+
+def test_penalty_truncates():
+    assert sra.penalty(3 * UNIT, 0x8000) == 384
+    assert sra.penalty(3, 0xFFFF) == 2
+    assert sra.penalty(WEIGHT_MAX, 0xFFFF) == 67107839
+
+
+def worked_example():
+    # 2m = 1000, k = 10, T = 0.1, kn = k / 2m = 0.01, w(C) = 2, w(c) = 6 with tot(c) = 0.1
+    degree = 10 * UNIT
+    total = round(0.1 * 65536)
+    share = round(10 / 1000 * 65536)
+    assert (degree, total, share) == (2560, 6554, 655)
+    return Descriptor(77, degree, total, share), (77, 2 * UNIT, total), (90, 6 * UNIT, total)
+
+
+def test_worked_example():
+    descriptor, home, candidate = worked_example()
+    sums = sra.weight_sums(towards([home, candidate]))
+    # gain 6 - 1 = 5 and stay 2 - 10 x 0.09 = 1.1, in UQ18.8
+    assert sra.best_candidate(descriptor, sums) == (90, 1536 - 256)
+    assert sra.stay_term(descriptor, sums) == 512 - 230
+    assert result(towards([home, candidate]), descriptor) == Result(0, 0, True, False, 90, 998)
+    assert abs(998 / UNIT - 3.9) < 0.01
+
+
+def test_no_record_towards_home():
+    descriptor, _, candidate = worked_example()
+    sums = sra.weight_sums(towards([candidate]))
+    assert sra.stay_term(descriptor, sums) == -230
+    assert result(towards([candidate]), descriptor) == Result(0, 0, True, False, 90, 1280 + 230)
+
+    # a candidate below -k T' stays put
+    low = towards([(91, 0, 0xFFFF)])
+    assert sra.best_candidate(descriptor, sra.weight_sums(low)) == (91, -2559)
+    assert result(low, descriptor) == Result(0, 0)
+
+
+def test_all_records_towards_home():
+    descriptor, home, _ = worked_example()
+    assert result(towards([home] * 5), descriptor) == Result(0, 0)
+    # C is never a candidate, even where its record total would beat the stay term
+    assert result(towards([(77, UNIT, 0)] * 5), descriptor) == Result(0, 0)
+
+
+def test_share_above_total():
+    descriptor = Descriptor(5, 4 * UNIT, 100, 900)
+    records = towards([(5, UNIT, 100), (6, 2 * UNIT, 0)])
+    assert sra.stay_term(descriptor, sra.weight_sums(records)) == UNIT
+    assert result(records, descriptor) == Result(0, 0, True, False, 6, UNIT)
+
+
+def test_equal_gains_go_to_smallest_community():
+    descriptor = Descriptor(1, 10 * UNIT, 0, 0)
+    same = towards([(9, 1536, 6554), (5, 1536, 6554)])
+    assert result(same, descriptor).community == 5
+
+    # equal gain from different totals: 1536 - 256 = 1791 - 511
+    mixed = towards([(12, 1536, 6554), (3, 1791, 13107)])
+    assert sra.penalty(10 * UNIT, 13107) == 511
+    assert result(mixed, descriptor) == Result(0, 0, True, False, 3, 1280)
+
+    # a larger gain still wins over a smaller community number
+    assert result(mixed + towards([(20, 1537, 6554)]), descriptor).community == 20
+
+
+def test_gain_equal_to_stay_does_not_move():
+    descriptor, _, candidate = worked_example()
+    for home_weight, expected in ((1280 + 230, Result(0, 0)), (1279 + 230, Result(0, 0, True, False, 90, 1))):
+        records = towards([(77, home_weight, 6554), candidate])
+        assert result(records, descriptor) == expected
+
+
+def test_weight_sum_saturates():
+    exact = [(40, 0xFFFF, 0xF800)] * 1024 + [(40, 1023, 0xF800)]
+    over = [(50, 0xFFFF, 0xF800)] * 1025
+    sums = sra.weight_sums(towards(exact + over))
+    assert sums[40][0] == WEIGHT_MAX
+    assert sums[50][0] == WEIGHT_MAX
+
+    # T' = 0, so the gain field is w - p, below 2^22
+    descriptor = Descriptor(7, WEIGHT_MAX, 0x100, 0x100)
+    penalty = sra.penalty(WEIGHT_MAX, 0xF800)
+    assert penalty == 65011711
+    assert result(towards(over), descriptor) == Result(0, 0, True, False, 50, WEIGHT_MAX - penalty)
+    assert result(towards(over + exact), descriptor).community == 40
+
+
+def test_gain_saturates():
+    descriptor = Descriptor(7, WEIGHT_MAX, 0xFFFF, 0)
+    records = towards([(8, UNIT, 0)])
+    assert result(records, descriptor) == Result(0, 0, True, False, 8, GAIN_MAX)
+    descriptor = Descriptor(7, 4 * UNIT, 0, 0)
+    records = towards([(8, 0xFFFF, 0)] * 65)
+    assert result(records, descriptor) == Result(0, 0, True, False, 8, GAIN_MAX)
+    assert result(records[:64], descriptor).gain == 64 * 0xFFFF
+
+
+def test_two_totals_for_one_community_are_rejected():
+    with pytest.raises(ValueError):
+        sra.weight_sums(towards([(8, 1, 10), (8, 1, 11)]))
+
+
+# spilled vertices
+
+def test_bucket_hash():
+    assert all(sra.bucket(community) == 0 for community in BUCKET_ZERO)
+    assert sra.bucket(0x7F) == 0x7F
+    assert sra.bucket(1 << 7) == 1
+    assert sra.bucket(1 << 14) == 1
+    assert sra.bucket(1 << 21) == 1
+    assert sra.bucket((1 << 21) | 1) == 0
+    assert sra.bucket(0x3FFFFF) == 0x7E
+    assert all(sra.bucket(community) == community for community in LOW)
+    assert len({sra.bucket(community) for community in HIGH}) == len(HIGH) and 0 not in map(sra.bucket, HIGH)
+
+
+def spilled(communities, degree=UNIT):
+    records = towards([(community, degree, 100) for community in communities])
+    descriptor = Descriptor(0x3FFFFF, 0, 0, 0)
+    outcome, was_spilled = sra.vertex_result(0, 0, descriptor, records)
+    assert was_spilled
+    return outcome
+
+
+def test_degree_sixteen_is_not_spilled():
+    sixteen = towards([(community, UNIT, 0) for community in BUCKET_ZERO[:16]])
+    outcome, was_spilled = sra.vertex_result(0, 0, Descriptor(1, 0, 0, 0), sixteen)
+    assert not was_spilled
+    assert outcome == Result(0, 0, True, False, 0, UNIT)
+
+    # 8 paired words fill bucket 0 with 16, and the 17th record is a word of its own
+    assert spilled(BUCKET_ZERO[:16] + [BUCKET_ZERO[0]]) == Result(0, 0, overflow=True)
+    assert spilled(BUCKET_ZERO[:16] + [LOW[0]]) == Result(0, 0, True, False, 0, UNIT)
+
+
+def test_fourteen_plus_a_word_of_two_fits():
+    first = BUCKET_ZERO[:14] + BUCKET_ZERO[:2]
+    second = BUCKET_ZERO[14:16]
+    assert not sra.spill_overflows(first + second)
+    assert spilled(first + second) == Result(0, 0, True, False, 0, 2 * UNIT)
+
+
+def test_fifteen_overflows():
+    first = BUCKET_ZERO[:15] + [BUCKET_ZERO[0]]
+    assert not sra.spill_overflows(first + [LOW[4]])
+    assert spilled(first + [LOW[4]]).moved
+
+    # any word into that bucket, a community already held included
+    for extra in (BUCKET_ZERO[0], BUCKET_ZERO[14], BUCKET_ZERO[15]):
+        assert sra.spill_overflows(first + [extra])
+        assert spilled(first + [extra], degree=0xFFFF) == Result(0, 0, overflow=True)
+
+
+def test_words_pair_only_within_a_piece():
+    first = BUCKET_ZERO[:14] + LOW[:2]
+    # the two new communities in one piece form one word
+    assert not sra.spill_overflows(first + [BUCKET_ZERO[14], BUCKET_ZERO[15]])
+    # last pair of one piece and first pair of the next are two words
+    second = LOW[2:17] + [BUCKET_ZERO[14]]
+    assert not sra.spill_overflows(first + second)
+    assert sra.spill_overflows(first + second + [BUCKET_ZERO[15]])
+    # a pair in another bucket between them splits the word
+    assert sra.spill_overflows(first + [BUCKET_ZERO[14], BUCKET_ZERO[14] + 1, BUCKET_ZERO[15]])
+
+
+def test_pieces_follow_stream_order():
+    # same communities, cut into pieces in two stream orders
+    fits = BUCKET_ZERO[:14] + HIGH[:2] + BUCKET_ZERO[14:16]
+    spills = BUCKET_ZERO[:15] + HIGH[:1] + HIGH[1:2] + BUCKET_ZERO[15:16]
+    assert sorted(fits) == sorted(spills)
+    assert not sra.spill_overflows(fits)
+    assert sra.spill_overflows(spills)
+
+
+def test_capacity_of_consecutive_communities():
+    # 15 aligned blocks of 128 put exactly 15 communities in every bucket
+    assert not sra.spill_overflows(list(range(15 * 128)))
+    assert sra.spill_overflows(list(range(15 * 128 + 1)))
+
+
+# batches and streams
+
+def stream_batch(number, descriptors, records):
+    return sra.descriptor_beats(number, descriptors), sra.record_beats(number, records)
+
+
+def two_batches(first, second):
+    descriptor, home, candidate = worked_example()
+    desc_a, rec_a = stream_batch(first, [descriptor, descriptor, descriptor],
+                                 towards([home, candidate], slot=1) + towards([candidate] * 20, slot=2))
+    desc_b, rec_b = stream_batch(second, [descriptor], [])
+    return desc_a, rec_a, desc_b, rec_b
+
+
+def test_record_less_vertices_and_flags():
+    desc_a, rec_a, desc_b, rec_b = two_batches(0, 1)
+    outcome = sra.run(desc_a + desc_b, rec_a + rec_b)
+    assert outcome.expected() == [
+        (IN_ORDER, Result(0, 0)),
+        (IN_ORDER, Result(0, 1, True, False, 90, 998)),
+        (UNORDERED, Result(0, 2, True, False, 90, 20 * 1536 - 256 + 230)),
+        (IN_ORDER, Result(1, 0)),
+    ]
+    assert outcome.counters["RECORDS"] == 22
+    assert outcome.counters["RESULTS"] == 4
+    assert outcome.counters["SPILLED"] == 1
+    assert outcome.counters["BATCHES"] == 2
+    assert all(outcome.counters[name] == sra.NOT_PREDICTED for name in sra.TIMING_COUNTERS)
+
+
+def test_discards_are_counted_per_beat():
+    desc_a, rec_a, desc_b, rec_b = two_batches(0, 1)
+    full = (1 << 64) - 1
+    desc = ([sra.DescriptorBeat(5, False, 0)] + desc_a + [sra.DescriptorBeat(0, True, 0)] + desc_b
+            + [sra.DescriptorBeat(0x30, True, 0)])
+    rec = (rec_a[:1] + [sra.RecordBeat(1, True, full, 0), sra.RecordBeat(0x81, False, full, 0)] + rec_a[1:]
+           + [sra.RecordBeat(0, True, full, 0)] + rec_b)
+    outcome = sra.run(desc, rec)
+    assert outcome.counters["DESC_DISCARDED"] == 3
+    assert outcome.counters["REC_DISCARDED"] == 3
+    assert outcome.counters["RECORDS"] == 22
+    assert outcome.counters["BATCHES"] == 2
+    assert outcome.expected() == sra.run(desc_a + desc_b, rec_a + rec_b).expected()
+
+
+def test_restart_batch():
+    desc_a, rec_a, desc_b, rec_b = two_batches(9, 10)
+    # the rest of an interrupted batch 1 is discarded until batch 9 arrives
+    desc_old, rec_old = stream_batch(1, [Descriptor(0, 0, 0, 0)] * 12, towards([(4, 1, 1)] * 30, slot=11))
+    outcome = sra.run(desc_old[5:] + desc_a + desc_b, rec_old[1:] + rec_a + rec_b, restart=9)
+    assert outcome.counters["DESC_DISCARDED"] == 7
+    assert outcome.counters["REC_DISCARDED"] == 3
+    assert [batch.number for batch in outcome.batches] == [9, 10]
+    assert outcome.expected()[1] == (IN_ORDER, Result(9, 1, True, False, 90, 998))
+    ignored = sra.run(desc_a + desc_b, rec_a + rec_b)
+    assert ignored.counters["BATCHES"] == 0
+    assert ignored.counters["DESC_DISCARDED"] == len(desc_a + desc_b)
+
+
+def test_batch_number_wraps():
+    desc_a, rec_a, desc_b, rec_b = two_batches(255, 0)
+    outcome = sra.run(desc_a + desc_b, rec_a + rec_b, restart=255)
+    assert [batch.number for batch in outcome.batches] == [255, 0]
+
+
+def test_malformed_streams_are_rejected():
+    desc_a, rec_a, desc_b, rec_b = two_batches(0, 1)
+    with pytest.raises(ValueError):
+        sra.run(desc_a + desc_b[:0], rec_a + rec_b)
+    short = sra.RecordBeat(0, False, 0xFF, rec_a[0].data)
+    with pytest.raises(ValueError):
+        sra.run(desc_a, [short] + rec_a[1:])
+    gap = sra.RecordBeat(0, True, 0xFF00, rec_a[-1].data)
+    with pytest.raises(ValueError):
+        sra.run(desc_a, rec_a[:-1] + [gap])
+    late = towards([(1, 1, 1)], slot=3)
+    with pytest.raises(ValueError):
+        sra.run(desc_a, sra.record_beats(0, late))
+
+
+# committed cases
+
+def test_cases_match_their_generator(tmp_path):
+    committed = gen_cases.CASES
+    gen_cases.main(["--out", str(tmp_path)])
+    for name in gen_cases.CASE_BUILDERS:
+        fresh = tmp_path / name
+        names = sorted(path.name for path in fresh.iterdir())
+        assert sorted(path.name for path in (committed / name).iterdir()) == names, name
+        match, mismatch, errors = filecmp.cmpfiles(committed / name, fresh, names, shallow=False)
+        assert mismatch == [] and errors == [], (name, mismatch, errors)
+    assert sorted(path.name for path in committed.iterdir()) == sorted(gen_cases.CASE_BUILDERS)
+
+
+def test_case_files_decode_to_the_model():
+    for name in gen_cases.CASE_BUILDERS:
+        meta, desc, rec, expected, counters = gen_cases.read_case(gen_cases.CASES / name)
+        if name == "reset_core":
+            assert meta[3] == 4
+            after = [beat for beat in desc if beat.user >= 9], [beat for beat in rec if beat.user >= 9]
+            outcome = sra.run(*after, restart=9)
+            assert outcome.expected() == [entry for entry in expected if entry[1].batch >= 9]
+            assert counters["REC_DISCARDED"] == counters["DESC_DISCARDED"] == sra.NOT_PREDICTED
+            predicted = {key: value for key, value in outcome.counters.items() if "DISCARDED" not in key}
+            assert predicted == {key: counters[key] for key in predicted}
+            continue
+        outcome = sra.run(desc, rec)
+        assert meta[3] == len(outcome.batches), name
+        assert outcome.expected() == expected, name
+        assert outcome.counters == counters, name
+
+
+def test_case_reader_rejects_bad_lines(tmp_path):
+    folder = tmp_path / "bad"
+    gen_cases.main(["--out", str(tmp_path), "csr_bist"])
+    (tmp_path / "csr_bist").rename(folder)
+    lines = (folder / "rec.hex").read_text().splitlines()
+    (folder / "rec.hex").write_text("\n".join(lines[:-1] + [lines[-1][:-1]]) + "\n")
+    with pytest.raises(ValueError):
+        gen_cases.read_case(folder)

@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
-through it. A second reading of the plan added cases S1 to S6. Each row gives the failing case, its
+through it. A second reading of the plan added cases S1 to S6. The specification then changed the
+chunk builder, the spill buffer and the batch rules, and was reviewed again in the same way, with only
+the requirements and the specification in hand. That review gave cases C1 to C11. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow run that covers it. Runs are
 named as in the testbench (``test=NAME``). Whether a run passes is recorded in runs/, not here.
 
@@ -129,3 +131,73 @@ named as in the testbench (``test=NAME``). Whether a run passes is recorded in r
      - Descriptors come in slot order, and a record beat is taken once the descriptors of its slots
        are written.
      - ``workload``, ``throughput``
+   * - C1
+     - The landing FIFO's stall froze the sorter while the pair at its head waited for a compaction that
+       needed a free chunk cycle. A spilled vertex of degree 64 over 14 communities c = 129k, all in
+       bucket 0, deadlocked the block within 20 cycles.
+     - high
+     - Eight-chunk landing FIFO with a credit for pieces in flight, no pipeline stall from the spill
+       buffer, and compaction results written straight to the macros.
+     - ``spill_few`` (the crowded vertex of batch 1)
+   * - C2
+     - After a core reset with descriptors a batch ahead, a restart batch that had begun took the tail
+       of its descriptors as slots 0 upwards, and its records then waited forever.
+     - high
+     - ``RESTART_BATCH`` must name a batch that neither stream had begun. Descriptors still carry no
+       slot, so a host that breaks the rule is not detected.
+     - ``reset_core``
+   * - C3
+     - The end-of-batch fill could run before ``desc_tlast``, so N was unknown, for a batch whose records
+       end early or an empty batch.
+     - medium
+     - The beat with ``rec_tlast`` waits for the batch's ``desc_tlast``.
+     - ``random_1``, ``random_2``
+   * - C4
+     - A ring that takes a beat only with eight free entries at the start of the cycle reaches 7.40
+       records per cycle with degrees alternating 1 and 16.
+     - medium
+     - A beat is taken when the ring has room once the cycle's chunk has left.
+     - ``throughput``
+   * - C5
+     - Batches of 4 vertices at degree 8 reach about 2.6 records per cycle, because a buffer is held
+       until the batch's last result has left.
+     - medium
+     - None in the design. The throughput target is stated for batches of 64 vertices or more.
+     -
+   * - C6
+     - Free chunk cycles are about one in ten at degree 9, not half, so a spilled vertex with 128
+       buckets in use at the end of a batch drains for about 2,200 cycles and delays batch b + 2.
+     - medium
+     - The claim is corrected. Drains still take only free chunk cycles, so fresh records are never
+       held. The delay stands as a known limit for such vertices.
+     - ``spill_distinct``
+   * - C7
+     - With descriptors a batch ahead a BIST request never found both streams idle, and a descriptor
+       taken in the cycle the run began was destroyed.
+     - medium
+     - Each input closes at its next batch boundary, the run starts when no result is outstanding, and
+       afterwards both expected batch numbers are ``RESTART_BATCH``.
+     - ``csr_bist``
+   * - C8
+     - ``mbist_start`` held high through a core reset looked like a rising edge, and a pending request
+       across a reset was unspecified.
+     - low
+     - The first sample after a reset only sets the edge detector, and a core reset cancels a request.
+     - ``reset_core``
+   * - C9
+     - A clear from the register domain spans two core cycles, so applied as a level it loses events and
+       can clear a bit set in the first cycle. The first cycle after a reset was not tied to the pin.
+     - low
+     - Each command acts in exactly one core cycle. The inputs may accept from the fourth edge after the
+       reset pin is sampled high.
+     - ``csr_bist``, ``reset_core``
+   * - C10
+     - 16 distinct communities in one bucket overflow a vertex of degree 17, far below 2,048 pairs.
+     - low
+     - None in the design. The limit and the capacity table are in the specification.
+     - ``spill_capacity``
+   * - C11
+     - The sorter flop count (13,600, not 12,300) and the south pin count (398, not 410) were wrong.
+     - low
+     - Corrected in the specification.
+     -

@@ -250,8 +250,15 @@ Reset behaviour
        low. ``IRQ_ENABLE`` and ``RESTART_BATCH`` return to zero.
 
 The reset is registered at the pin and needs three cycles of its clock to take effect. A port accepts
-no transfer while the logic behind it is in reset. The first transfer in the cycle after a reset ends
-is accepted normally.
+no transfer while the logic behind it is in reset. The stream inputs may accept again from the fourth
+rising edge of ``clk`` after ``rst_n`` is sampled high, and the AXI4-Lite slave from the fourth edge of
+``csr_clk`` after ``csr_rst_n`` is sampled high. A transfer offered in the first cycle after the reset
+ends is accepted normally.
+
+``mbist_start`` is sampled on ``clk``. The first sample after a core reset only sets the edge detector,
+so a pin held high through a reset starts no run. Each command from the register domain (a counter
+clear, a BIST start, a ``STATUS`` clear) acts in exactly one core cycle, although a ``csr_clk`` cycle
+spans two.
 
 Order and conflicts
 -------------------
@@ -300,9 +307,10 @@ Where two requests meet on one resource, the outcome is as below.
      - the counter reads zero after the clear, and the event is lost.
    * - memory BIST
      - ``BIST_START`` or ``mbist_start`` while traffic flows
-     - the request waits, and traffic goes on, until the block is idle: both expected batch numbers
-       equal, no batch partly received and no result outstanding. Both stream inputs then stay closed
-       until the run ends. The run destroys the table contents, and both buffers are free afterwards.
+     - from the request on, each stream input closes at the end of its current batch. The run starts
+       once both inputs are closed and no result is outstanding. It destroys the table contents, so
+       afterwards both buffers are free and both expected batch numbers are ``RESTART_BATCH``, as after
+       a core reset. A core reset cancels a pending request.
    * - result stream
      - ``res_tready`` low
      - results wait in the result FIFO. When the FIFO cannot take a group, the gain stage and then the

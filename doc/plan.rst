@@ -115,13 +115,28 @@ batch number in ``tuser``, the same on every beat of a batch.
   results of the next batch. ``res_tlast`` marks the beat that holds the last result of a batch, which
   is always the beat's last valid lane.
 
+All records of one batch towards one community carry the same community total.
+
 The block keeps an expected batch number for each input stream. After a core reset both are set to
 the ``RESTART_BATCH`` register. A beat whose ``tuser`` differs from its stream's expected number is
 accepted and discarded, and counted. A descriptor beat of the expected batch is written to the table
 buffer of the batch's parity when that buffer is free, and waits otherwise. A record beat of the
-expected batch is accepted once the descriptors of all of its slots are written. Each stream's
-expected number advances on its ``tlast``. So after a reset in mid-batch, the rest of the interrupted
-batch is discarded on both streams until the host sends the restart batch.
+expected batch is accepted once the descriptors of all of its slots are written, and the beat with
+``rec_tlast`` only once the batch's ``desc_tlast`` is written, so that N is known before the batch's
+last stay results. Each stream's expected number advances on the ``tlast`` of a beat of the expected
+batch, and a discarded beat never advances it. So after a reset in mid-batch, the rest of the
+interrupted batch is discarded on both streams until the host sends the restart batch.
+``RESTART_BATCH`` must name a batch that neither stream had begun before the reset, because
+descriptors carry no slot number and the tail of a batch begun before the reset would be taken as its
+first slots.
+
+The throughput target holds for batches of 64 vertices or more. A batch needs its table buffer until
+its last result has left, about 25 cycles after its last record, so shorter batches at line rate wait
+for descriptors.
+
+A spilled vertex may overflow far below 2,048 pairs when its communities crowd into one bucket. For
+example, 16 distinct communities c = 129k (k = 0 to 15) all hash to bucket 0, so a vertex of degree 17
+towards them overflows.
 
 The vertex table has two buffers, one for each batch parity. A buffer is free again when every result
 of the batch that used it has left the block, spilled vertices included.
@@ -238,8 +253,10 @@ position p goes to lane p mod W and no shifter is needed.
 * A chunk cycle with no fresh chunk and no piece goes to the spill manager, which may fill it with a
   compaction or drain pass.
 
-Two consecutive fresh chunks hold more than W records, so fresh chunks average more than eight
-records and the sorter keeps up with the input while about half of the chunk cycles stay free.
+A record beat is taken when the ring has room for it once this cycle's chunk has left. Two
+consecutive fresh chunks hold more than W records, so fresh chunks average more than eight records and
+the sorter keeps up with the input. How many chunk cycles stay free depends on the degrees: about
+one in ten at degree 9, and about half when the degrees leave chunks half full.
 
 Spill buffer
 ^^^^^^^^^^^^
@@ -249,7 +266,11 @@ total}, 64 bits each, two to a 128-bit word. It has 128 buckets of W pairs (eigh
 bucket b lies in macro j mod 4 at address 2b + j div 4, so a whole bucket is read in two cycles. A
 community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
 
-* The pairs of each piece leave the reducer into a landing FIFO of four chunks. They are taken in
+* The pairs of each piece leave the reducer into a landing FIFO of eight chunks. The chunk builder
+  issues a piece only while the pieces in flight and the chunks held in the FIFO number fewer than
+  eight, so the FIFO never overflows and never holds the sorter. Eight covers the 14 cycles from issue
+  to landing at one piece every other cycle, so a spilled vertex whose pieces reduce well keeps the
+  line rate. Pairs are taken in
   order, which is ascending community within a piece. A pair is written with the next pair of the same
   piece as one word when both go to the same bucket, else with an empty partner, because the macros
   have one port and no write mask.
@@ -258,6 +279,7 @@ community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
   arrive meanwhile go to other free words of the bucket. A pair whose bucket has no free word waits
   for the compaction, and starts one if none is in flight.
 * A bucket always passes whole through one chunk, so equal communities are always summed.
+* A vertex of exactly W records is whole in one fresh chunk. Only a degree of W + 1 or more spills.
 * The vertex overflows when a word must be written to a bucket that already holds 15 or more
   distinct communities. Such a bucket has no free word, and compacting it cannot free one, while a
   bucket of 14 or fewer always has a free word once compacted. So the outcome depends only on the
@@ -268,11 +290,43 @@ community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
   candidates. A drain-end chunk then closes the vertex. The buckets are then empty and the next spilled
   vertex may start.
 
-The landing FIFO and the candidate queue stall the chunk builder, sorter and reducer through their
-clock-gate enables when either could not take two more chunks. Only a spilled vertex whose pieces
-reduce poorly fills the landing FIFO, so the stall holds the spilled vertex's own input. The stall is
-registered, so the two chunks of margin cover the chunk in the reducer's last stage and the one that
-the stall's own cycle lets through.
+The capacity therefore depends on how the communities spread over the buckets, not only on their
+number. The reference model gives the share of spilled vertices that overflow, each community once,
+over 1,000 draws (``gen_cases.py --capacity``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distinct communities
+     - Consecutive numbers
+     - Random numbers
+   * - 600
+     - 0%
+     - 0.5%
+   * - 1,000
+     - 0%
+     - 56.8%
+   * - 1,900
+     - 36.3%
+     - 100%
+   * - 2,100
+     - 100%
+     - 100%
+
+Consecutive numbers from a base aligned to 128 fit up to 1,920 communities. A vertex whose
+neighbours fall in random communities overflows from about 1,000 distinct communities, well short of
+the 2,048 pairs that the macros hold.
+
+Compaction results bypass the landing FIFO and go straight to the macros, so a pair that waits for
+a compaction never blocks the compaction's own write-back. A waiting pair holds back further pieces
+through the credit, never the sorter, so compactions keep getting free chunk cycles and the spill
+buffer cannot deadlock. Only a spilled vertex whose pieces reduce poorly fills the landing FIFO, so it
+holds back its own input.
+
+The candidate queue stalls the chunk builder, sorter and reducer through their clock-gate enables when
+it could not take two more chunks. The stall is registered, so the two chunks of margin cover the chunk
+in the reducer's last stage and the one that the stall's own cycle lets through. The queue drains
+through the gain stage whatever the spill buffer does.
 
 Gain stage and results
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -342,3 +396,97 @@ an early term of the ingress registers, one cycle ahead, ORed with the region's 
 the reset. The gain stage and result packer are enabled while the candidate queue, any gain stage or
 the result FIFO holds data, never by ``res_tready``, which only stalls. Each SRAM wrapper holds
 ``ce_in`` low and its clock gated when the macro is idle.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - sorter ranks
+     - 10
+     - log2(16) x (log2(16) + 1) / 2
+   * - sorter flops
+     - about 13,600
+     - 11 stages of 16 lanes x 76 bits, with the sideband
+   * - candidate queue
+     - 64 entries
+     - the stall is registered, so after the condition arises one more chunk is written and one
+       more leaves the reducer, 2 x 16 entries, on top of 32 in use
+   * - landing FIFO
+     - 8 chunks
+     - 14 cycles from piece issue to landing at one piece every other cycle, plus one
+   * - spill pool
+     - 128 buckets of 16 pairs
+     - 4 macros x 256 words x 2 pairs = 2,048 pairs
+   * - vertex table
+     - 2 buffers x 8 banks of 128 entries
+     - 1,024 slots a batch, bank = slot[2:0], so eight consecutive slots read in one cycle
+   * - weight sum
+     - 26 bits
+     - 1,024 records of a 16-bit weight
+   * - gain and stay terms
+     - 27 bits signed, UQ18.8 scale
+     - a 26-bit sum less a 26-bit penalty
+
+A sorter rank has 714 ps. Of these, 20 ps go to setup uncertainty, about 35 ps to the 5% derate and
+about 80 ps to the flops' clock-to-output and setup time, which leaves about 580 ps. The 34-bit
+look-ahead compare takes about 200 ps, the buffer tree that carries its select to 152 mux inputs about
+90 ps, the mux about 30 ps, and the wire across the sorter 60 to 80 ps. So a rank has about 180 ps of
+margin at the slow corner with LVT cells. SLVT is kept for the compare and select trees, under 25% of
+the cells.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle less its north-east corner, 40% of the width by 45% of the height,
+where the gather engine sits. The L keeps 82% of the rectangle. The standard cells (about 15,000 um2)
+and the macros (11,400 um2: 16 x 16.72 x 21.6 and 4 x 16.72 x 84.0) at a starting utilization of 56%
+need about 47,000 um2 of core, which gives a first outline of about 277 x 208 um with a notch of
+111 x 94 um. The outline is fixed from the cell area of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - notch, horizontal inner edge
+     - ``rec_*``
+     - 587
+   * - notch, vertical inner edge
+     - ``desc_*``
+     - 139
+   * - south
+     - ``res_*``, ``csr_*``
+     - 398
+   * - west
+     - ``clk``, ``csr_clk_en``, ``rst_n``, ``csr_rst_n``, ``scan_*``, ``mbist_*``
+     - 72
+
+The records land at the inner corner, so the chunk builder sits under the records edge and the sorter
+fills the region south and west of the corner as ten rank columns along the data flow. The reducer
+and candidate queue sit south of the sorter, and the gain lanes and result packer along the south edge,
+west of centre. The register file and BIST controller take the south-west corner between the
+AXI4-Lite pins and the test pins.
+
+Every macro stands upright, because its signal pins lie on one long edge on M4 and a turned macro is
+wider than the arm. Macros go in mirrored pairs, MY beside R0, that share one pin channel of at least
+6 um, so no pin faces the die edge or the back of another macro. The sixteen vertex-table macros fill
+the north-west arm in two rows of four pairs, 8 x 16.72 + 4 x 6 = 158 um against an arm of about
+166 um, with a routing channel between the rows. The descriptor ingress writes them from the arm's east
+end. The four spill macros form two pairs in the south-east corner, flush with the east and south
+edges, with their channels opening north towards the spill manager.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps up to M8, and an
+M8 and M9 mesh fed from bumps at a 50 um pitch over the L only, none over the notch. The macros join the
+grid through M5 straps over their M4 supply pins. Sign-off takes the bump positions as the supply's
+sources. Static drop is linear in current, so 3% at 1.25 times full-load power is 2.4% at full-load
+power, which is the limit that sign-off applies. For the IR analysis each 128x64 macro counts 2.5 mW
+and each 256x128 macro 5 mW at full access. Both figures are estimates.

@@ -149,13 +149,16 @@ def normal_degree(rng):
 # cases
 
 def case_workload():
-    case = Case("workload", 11, "line-rate mixture with 2% spilled vertices, descriptors sent ahead")
+    case = Case("workload", 11, "line-rate mixture with 2% spilled vertices of one or two communities, descriptors sent ahead")
     rng = case.rng
     for _ in range(4):
         batch = case.batch(1024)
+        last_spill = -64
         for slot in range(1024):
-            if rng.random() < 0.02:
-                case.vertex(batch, slot, rng.randint(48, 256), spread=rng.randint(2, 4))
+            # spilled vertices at least 48 slots apart, so that each drain ends before the next one starts
+            if slot - last_spill >= 48 and rng.random() < 0.04:
+                case.vertex(batch, slot, rng.randint(48, 256), spread=rng.randint(1, 2))
+                last_spill = slot
             else:
                 case.vertex(batch, slot, normal_degree(rng))
     return case
@@ -199,7 +202,9 @@ def case_spill_few():
     case.listed_vertex(second, 1, sorted(rng.sample(case.pool, 64)), shuffle=False)
     case.vertex(second, 2, 600, spread=3)
     case.vertex(second, 3, 17, spread=1)
-    fill(case, second, skip={0, 1, 2, 3})
+    crowded = [129 * k for k in range(14)]
+    case.listed_vertex(second, 4, [crowded[index % 14] for index in range(64)])
+    fill(case, second, skip={0, 1, 2, 3, 4})
     return case
 
 

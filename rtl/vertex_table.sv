@@ -1,0 +1,96 @@
+module vertex_table (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         write_valid,
+  input  logic         write_parity,
+  input  logic [9:0]   write_slot,
+  input  logic [63:0]  write_entry,
+  output logic         write_ready,
+  input  logic [7:0]   read_enable,
+  input  logic [7:0]   read_parity,
+  input  logic [55:0]  read_address,
+  output logic [511:0] read_entry,
+  input  logic         bist_enable,
+  input  logic         bist_access,
+  input  logic         bist_write,
+  input  logic [6:0]   bist_address,
+  input  logic         bist_data,
+  input  logic         bist_check,
+  input  logic         bist_data_expected,
+  output logic [15:0]  bist_mismatch,
+  output logic         busy
+);
+
+  // a read of the same macro wins, and the write waits a cycle
+  logic [2:0] write_bank;
+
+  assign write_bank = write_slot[2:0];
+  assign write_ready = ~(read_enable[write_bank] & read_parity[write_bank] == write_parity);
+
+  logic [1:0][7:0][63:0] macro_data;
+
+  for (genvar parity = 0; parity < 2; parity++) begin : buffers
+    for (genvar bank = 0; bank < 8; bank++) begin : banks
+      logic read_here;
+      logic write_here;
+
+      assign read_here = read_enable[bank] & read_parity[bank] == 1'(parity);
+      assign write_here = write_valid & write_parity == 1'(parity) & write_bank == 3'(bank);
+
+      sram_128x64 u_sram (
+        .clk               (clk),
+        .scan_en           (scan_en),
+        .access            (read_here | write_here),
+        .write             (~read_here),
+        .address           (read_here ? read_address[bank*7 +: 7] : write_slot[9:3]),
+        .write_data        (write_entry),
+        .read_data         (macro_data[parity][bank]),
+        .bist_enable       (bist_enable),
+        .bist_access       (bist_access),
+        .bist_write        (bist_write),
+        .bist_address      (bist_address),
+        .bist_data         (bist_data),
+        .bist_check        (bist_check),
+        .bist_data_expected(bist_data_expected),
+        .bist_mismatch     (bist_mismatch[parity*8+bank])
+      );
+    end
+  end
+
+  // buffer of the last read of each bank
+  logic       parity_clock;
+  logic [7:0] last_parity;
+
+  clock_gate u_parity_gate (
+    .clk      (clk),
+    .enable   ((|read_enable) | reset),
+    .scan_en  (scan_en),
+    .gated_clk(parity_clock)
+  );
+
+  for (genvar bank = 0; bank < 8; bank++) begin : parities
+    always_ff @(posedge parity_clock)
+      if (read_enable[bank])
+        last_parity[bank] <= read_parity[bank];
+
+    assign read_entry[bank*64 +: 64] = last_parity[bank] ? macro_data[1][bank] : macro_data[0][bank];
+  end
+
+  // activity
+  logic busy_clock;
+  logic access_any;
+
+  assign access_any = (|read_enable) | write_valid;
+
+  clock_gate u_busy_gate (
+    .clk      (clk),
+    .enable   (access_any | busy | reset),
+    .scan_en  (scan_en),
+    .gated_clk(busy_clock)
+  );
+
+  always_ff @(posedge busy_clock)
+    busy <= access_any & ~reset;
+
+endmodule

@@ -451,13 +451,13 @@ module candidate_queue #(
   always_ff @(posedge busy_clock)
     busy <= ~reset & (count_next != '0 | (|group_valid_next));
 
-  overflow : assert property (@(posedge clk) disable iff (reset) !(|(entry_written & entry_valid)));
+  overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(|(entry_written & entry_valid)));
 
-  free_rows : assert property (@(posedge clk) disable iff (reset) take |-> !(|(entry_reachable & entry_valid)));
+  free_rows : assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> !(|(entry_reachable & entry_valid)));
 
   for (genvar later = 1; later < BANKS; later++) begin : shared_reads
     for (genvar early_bank = 0; early_bank < later; early_bank++) begin : pairs
-      one_slot : assert property (@(posedge clk) disable iff (reset)
+      one_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         group_bank_valid[early_bank] & group_bank_valid[later] & ~group_bank_entry[early_bank][MARKER] & ~group_bank_entry[later][MARKER]
         & group_bank_entry[early_bank][SLOT +: 3] == group_bank_entry[later][SLOT +: 3]
         |-> group_bank_entry[early_bank][PARITY:SLOT+3] == group_bank_entry[later][PARITY:SLOT+3]);

@@ -637,7 +637,7 @@ module vertex_best (
   logic busy_next;
 
   assign busy_next = ~reset & ((|lane_valid) | compare_valid | merge_valid | group_valid | (|emit_valid) | end_pending
-                             | (|free_ready) | batch_done);
+                             | (|free_ready) | batch_done | batch_sent);
 
   clock_gate u_busy_gate (
     .clk      (clk),

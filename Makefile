@@ -1,0 +1,112 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+-include tools/tools.mk
+
+NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/sra.v)
+SDC ?= constraints/sra_func.sdc
+PNR ?= $(PNR_EXE) -exit
+UTILIZATION ?= 56
+UTILIZATION_MIN ?= 54
+UTILIZATION_MAX ?= 66
+THREADS := 4
+
+FLOW ?= build/flow
+WORK ?= build/pnr
+RESULTS := $(WORK)/results/asap7/sra/base
+REPORTS := $(WORK)/reports/asap7/sra/base
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# The platform sets DONT_USE_CELLS itself, so only make's command line can change it. Scan flops
+# stay free for sizing, and DFFHQx4 is barred since it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(WORK) \
+	OUTLINE_MK=$(CURDIR)/$(FLOW)/outline.mk \
+	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+	SDC_FILE=$(abspath $(SDC)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/outline.py flow/outline.tcl \
+	flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS := $(FLOW)/floorplan.sum flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
+
+.PHONY: all synth floorplan place cts route final check check-test picture power-sources clean FORCE
+all: check picture power-sources
+
+synth: $(NETLIST)
+
+# A stage is redone when the content of its inputs changes: its sum file is rewritten only then.
+$(FLOW)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: tools/tools.mk is missing"; exit 1; }
+	@for file in $(filter-out FORCE,$^); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(PNR_EXE) $(UTILIZATION) $(DONT_USE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/floorplan.sum: $(FLOORPLAN_INPUTS)
+$(FLOW)/place.sum: $(PLACE_INPUTS)
+
+floorplan: $(RESULTS)/2_floorplan.def
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/2_floorplan.def: $(FLOW)/floorplan.sum
+	python3 flow/outline.py --netlist $(NETLIST) --utilization $(UTILIZATION) \
+		--lef $(CHECK_LEFS) --make $(FLOW)/outline.mk --json $(FLOW)/outline.json
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[23]_*
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$@ $(PNR) -threads $(THREADS) flow/write_def.tcl
+
+$(RESULTS)/3_place.def: $(FLOW)/place.sum $(RESULTS)/2_floorplan.def
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-place
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(PNR) -threads $(THREADS) flow/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing CORNERS=slow \
+		SDC_FILE=$(abspath $(SDC))
+
+cts route final:
+	@echo "$@: this stage is not written yet; the flow ends at placement"
+	@exit 1
+
+CHECK_LEFS = $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+
+check: $(RESULTS)/3_place.def
+	python3 scripts/floorplan_check.py --def $< --outline $(FLOW)/outline.json --config flow/config.mk \
+		--lef $(CHECK_LEFS) --utilization $(UTILIZATION) \
+		--utilization-min $(UTILIZATION_MIN) --utilization-max $(UTILIZATION_MAX) --chains 32
+
+# the check must reject a layout with one vertex-table macro turned by 90 degrees
+check-test: $(RESULTS)/3_place.def
+	sed -E '0,/fakeram7_128x64 \+ FIXED \( ([0-9]+) ([0-9]+) \) (N|FN)/s//fakeram7_128x64 + FIXED ( \1 \2 ) E/' \
+		$< > $(FLOW)/turned_macro.def
+	! cmp -s $< $(FLOW)/turned_macro.def
+	python3 scripts/floorplan_check.py --def $(FLOW)/turned_macro.def --outline $(FLOW)/outline.json \
+		--config flow/config.mk --lef $(CHECK_LEFS) --utilization $(UTILIZATION) \
+		--utilization-min $(UTILIZATION_MIN) --utilization-max $(UTILIZATION_MAX) --chains 32 \
+		> $(FLOW)/turned_macro.log; test $$? -eq 1
+	grep -q "is turned (E)" $(FLOW)/turned_macro.log
+	@echo "check-test: the turned macro was caught"
+
+power-sources: flow/power_sources.toml
+
+flow/power_sources.toml: $(RESULTS)/2_floorplan.def flow/bumps.py
+	python3 flow/bumps.py --def $< --toml $@
+
+picture: runs/sra_placed.png
+
+runs/sra_placed.png: $(RESULTS)/3_place.def flow/picture.tcl flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(WORK)/3_place_full.png PLATFORM_LEF=$(PLATFORM_LEF) \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
+	IMAGE_FILE=$(WORK)/3_place_full.png PICTURE_FILE=$@ klayout -b -r flow/shrink_picture.py
+	test $$(stat -c %s $@) -lt 300000
+
+clean:
+	rm -rf $(WORK) $(FLOW)/*.sum $(FLOW)/outline.* $(FLOW)/turned_macro.def

@@ -1,0 +1,42 @@
+export DESIGN_NAME = sra
+export DESIGN_NICKNAME = sra
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# netlist and constraints come from the top-level Makefile
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# libraries and corners
+export NUM_CORES ?= 4
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# floorplan: the outline comes from outline.py, sized on the netlist
+include $(OUTLINE_MK)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+
+# routing: M8 and M9 carry only the power mesh
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

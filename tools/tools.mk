@@ -10,7 +10,15 @@ EQ := eqcheck
 # synthesis
 SYNTH_NETLIST := build/synth/sra.v
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/sra_func.sdc $(wildcard rtl/*.sv)
+SYNTH_INPUTS := tools/synth.tcl constraints/sra_func.sdc $(sort $(wildcard rtl/*.sv))
+
+# redone when the inputs' content changes, not their dates
+build/synth/inputs.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): build/synth/inputs.sum
 	$(SYNTH) tools/synth.tcl
 
 # equivalence of the netlist and the RTL

@@ -110,3 +110,5 @@ runs/sra_placed.png: $(RESULTS)/3_place.def flow/picture.tcl flow/shrink_picture
 
 clean:
 	rm -rf $(WORK) $(FLOW)/*.sum $(FLOW)/outline.* $(FLOW)/turned_macro.def
+
+include ci.mk

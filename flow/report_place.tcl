@@ -17,6 +17,9 @@ foreach command {
   {report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
   {report_check_types -max_slew -max_capacitance -max_fanout}
   {report_design_area}
+  {puts "begin constraint check"}
+  {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+  {puts "end constraint check"}
 } {
   tee -file $report -append $command
 }

@@ -1,0 +1,23 @@
+# continuous integration: every landing runs `make ci`
+
+SIGNOFF_OUT = build/signoff
+PLACED_DEF = $(RESULTS)/3_place.def
+
+.PHONY: ci ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/
+
+# lock, design description, testbench and mutants; pending items keep the verdict open
+ci-function:
+	signoff run signoff/sra.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# full-size flow as far as it goes, its gate on the pending list, the floorplan check and the proof
+ci-flow: place
+	python3 scripts/flow_gate.py $(REPORTS)/3_place_timing.rpt --stage place
+	$(MAKE) --no-print-directory check check-test
+	$(MAKE) --no-print-directory equiv
+
+ci-early: place
+	signoff run signoff/sra.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early

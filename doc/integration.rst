@@ -1,0 +1,70 @@
+Integration notes
+=================
+
+The accumulator is handed to chip integration as one flat hard block, ``sra``, with its GDS, LEF,
+Liberty views, netlist, SPEF and SDC. The chip places eight copies, each beside its gather engine,
+which sits in the block's north-east notch.
+
+Clocks
+------
+
+``clk`` is the only clock pin. The chip's clock controller drives ``csr_clk_en`` high in alternate
+cycles of ``clk``, and keeps it alternating through both resets, because the register domain's clock
+``csr_clk`` is made inside the block by a clock gate on ``clk``. The AXI4-Lite master of the chip must
+run on the same phase, that is, on the edges of ``clk`` that follow a cycle with ``csr_clk_en`` high.
+No path into or out of the block is asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``rec_*``, ``desc_*``, ``res_*``
+     - ``clk``
+     - 290 ps
+     - 360 ps
+   * - ``csr_*``
+     - ``csr_clk``
+     - 714 ps
+     - 714 ps
+   * - ``csr_clk_en``, resets, ``scan_*``, ``mbist_*``
+     - ``clk``
+     - 357 ps
+     - 357 ps
+
+Budgets count from the mean clock arrival at the block's registers. Every input is characterized with
+a ``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load.
+
+Resets and restart
+------------------
+
+``rst_n`` and ``csr_rst_n`` are synchronous, active low, and each needs at least three cycles of its
+clock. After a core reset the host must write ``RESTART_BATCH`` with a batch number that neither stream
+had begun, then send descriptors and records from that batch on. Beats of other batches are discarded
+and counted, so the gather engine may finish the batch that it was sending. The register domain may be
+reset alone while traffic flows.
+
+Memory BIST
+-----------
+
+A run is requested by a rising edge of ``mbist_start`` or by ``CTRL.BIST_START``. Each stream input
+closes at the end of its batch, the run takes about 2,600 cycles once the block has drained, and the
+block then restarts both streams at ``RESTART_BATCH`` as after a core reset. ``mbist_done`` and
+``mbist_fail`` give the outcome at the pins, ``BIST_RESULT`` the failing macros.
+
+Test
+----
+
+Scan is full scan in 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, shifted at 100 MHz with
+``scan_en`` high. The kit's scan flop has only an inverted output, so each chain's data comes out
+inverted at every flop it passes. The chain lengths and order are written by the layout flow.
+
+Physical
+--------
+
+Records enter on the notch's horizontal inner edge and descriptors on its vertical inner edge. Results
+and AXI4-Lite leave on the south edge. Clock, resets, scan and BIST pins are on the west edge. Signals
+use M1 to M7. M8 and M9 carry the supply mesh over the L, fed from bumps at a 50 um pitch, and nothing
+of the block lies over the notch.

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Fails a flow stage on what the pending list does not excuse."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        keys[key] = reason.strip()
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", help="timing report of the stage")
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    text = pathlib.Path(args.report).read_text()
+    pending = pending_keys(args.pending)
+    faults = []
+
+    # slack
+    found = {}
+    for kind in ("max", "min"):
+        match = re.search(rf"^worst slack {kind} (-?[0-9.]+)$", text, re.M)
+        if not match:
+            print(f"{args.stage}: no worst {kind} slack in {args.report}")
+            return 2
+        found[kind] = float(match.group(1))
+    for kind, name in (("max", "setup"), ("min", "hold")):
+        key = f"{args.stage}_{name}_slack"
+        print(f"{args.stage}: worst {name} slack {found[kind]:.1f} ps")
+        if found[kind] < 0 and key not in pending:
+            faults.append(f"{name} slack {found[kind]:.1f} ps is negative and {key} is not pending")
+
+    # constraints: check_setup prints nothing when the constraints are complete
+    match = re.search(r"^begin constraint check$(.*?)^end constraint check$", text, re.M | re.S)
+    if not match:
+        print(f"{args.stage}: no constraint check in {args.report}")
+        return 2
+    lines = [line.strip() for line in match.group(1).splitlines() if line.strip()]
+    key = f"{args.stage}_constraints"
+    print(f"{args.stage}: {len(lines)} lines from the constraint check")
+    if lines and key not in pending:
+        faults.append(f"constraint check: {lines[0]} ({key} is not pending)")
+
+    for fault in faults:
+        print(f"FAIL {args.stage}: {fault}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

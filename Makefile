@@ -112,3 +112,4 @@ clean:
 	rm -rf $(WORK) $(FLOW)/*.sum $(FLOW)/outline.* $(FLOW)/turned_macro.def
 
 include ci.mk
+include scripts/checks.mk

@@ -270,10 +270,14 @@ community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
   issues a piece only while the pieces in flight and the chunks held in the FIFO number fewer than
   eight, so the FIFO never overflows and never holds the sorter. Eight covers the 14 cycles from issue
   to landing at one piece every other cycle, so a spilled vertex whose pieces reduce well keeps the
-  line rate. Pairs are taken in
-  order, which is ascending community within a piece. A pair is written with the next pair of the same
-  piece as one word when both go to the same bucket, else with an empty partner, because the macros
-  have one port and no write mask.
+  line rate. Pairs are taken in order, which is ascending community within a piece.
+* The landing stage keeps the four most recently landed communities of the open vertex, with their
+  sums, in a landing cache. A pair whose community is in the cache adds its sum there (saturating) and
+  writes nothing. Otherwise the least recently used entry is evicted and the pair takes its place. An
+  evicted pair is written as one word with an empty partner, because the macros have one port and no
+  write mask. After the last piece's pairs have landed, the cache is flushed oldest first, one word per
+  entry. So a spilled vertex of four communities or fewer writes nothing to the buckets until its last
+  piece, and keeps the line rate whatever its degree.
 * A bucket whose used words reach four is compacted: its words are read and sent as one chunk through
   a free chunk slot, and the reduced pairs are written back over the words that were read. Pairs that
   arrive meanwhile go to other free words of the bucket. A pair whose bucket has no free word waits
@@ -285,7 +289,8 @@ community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
   bucket of 14 or fewer always has a free word once compacted. So the outcome depends only on the
   sequence of pairs, not on when compactions happen. The vertex's remaining pairs are dropped and it
   gets an overflow result.
-* When the last piece's pairs have landed and no compaction is in flight, every bucket in use passes
+* When the last piece's pairs have landed, the cache is flushed and no compaction is in flight, every
+  bucket in use passes
   once more as a drain pass, and its reduced pairs go to the candidate queue as the vertex's final
   candidates. A drain-end chunk then closes the vertex. The buckets are then empty and the next spilled
   vertex may start.
@@ -302,10 +307,10 @@ over 1,000 draws (``gen_cases.py --capacity``):
      - Random numbers
    * - 600
      - 0%
-     - 0.5%
+     - 0.6%
    * - 1,000
      - 0%
-     - 56.8%
+     - 57.0%
    * - 1,900
      - 36.3%
      - 100%

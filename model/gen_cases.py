@@ -209,7 +209,7 @@ def case_spill_few():
 
 
 def case_spill_capacity():
-    case = Case("spill_capacity", 14, "spilled vertices of 600 to 2,100 distinct communities, bucket-occupancy boundaries")
+    case = Case("spill_capacity", 14, "spilled vertices of 600 to 2,100 distinct communities, bucket-occupancy and landing-cache boundaries")
     rng = case.rng
     batch = case.batch(64)
     hubs = {}
@@ -221,27 +221,35 @@ def case_spill_capacity():
         case.listed_vertex(batch, slot, communities, shuffle=False)
     fill(case, batch, skip=set(hubs))
 
-    # bucket-occupancy boundaries, records in the listed stream order
+    # bucket-occupancy and landing-cache boundaries, records in the listed stream order
     same = [129 * index for index in range(128)]
     low = list(range(1, 128))
-    high = [community for community in range(16384, 16512) if community != 16385]
     aligned = 1 << 21
+
+    def piece(community):
+        return [community] * W
+
+    cached = same[:15] + low[:1] + piece(same[11]) + piece(low[1])
+    flushed = same[:14] + low[:2] + low[2:6] * 4 + piece(same[14]) + piece(same[0])
     edges = [
-        same[:14] + same[:2] + same[14:16],
-        same[:15] + same[:1] + same[:1],
-        same[:15] + same[:1] + same[15:16],
-        same[:15] + same[:1] + low[4:5],
-        same[:14] + low[:2] + low[2:17] + same[14:16],
-        same[:14] + low[:2] + same[14:16],
-        same[:14] + high[:2] + same[14:16],
-        same[:15] + high[:2] + same[15:16],
         same[:16],
-        same[:16] + same[:1],
+        same[:15] + low[:2],
+        same[:16] + low[:1],
+        same[:15] + low[4:5] + same[14:15],
+        same[:15] + low[4:5] + same[:1],
+        same[:15] + low[4:5] + same[15:16],
+        same[:1] + same[:15] + low[:1],
+        same[:15] + low[:1] + [same[14]] * 200,
+        [community for community in low[:5] for _ in range(W)] * 3,
+        cached + piece(same[11]),
+        cached + piece(same[12]),
+        flushed,
+        flushed + piece(same[14]),
         list(range(aligned, aligned + 15 * 128)),
         list(range(aligned, aligned + 15 * 128 + 1)),
     ]
     batch = case.batch(64)
-    slots = range(1, 64, 5)
+    slots = range(1, 64, 4)
     for slot, communities in zip(slots, edges):
         case.listed_vertex(batch, slot, communities, shuffle=False)
     fill(case, batch, skip=set(slots[:len(edges)]))

@@ -1,3 +1,4 @@
+from collections import OrderedDict
 from dataclasses import dataclass, field
 
 W = 16
@@ -5,6 +6,7 @@ RECORD_LANES = 8
 SLOTS = 1024
 BUCKETS = 128
 BUCKET_FULL = 15
+LANDING_CACHE = 4
 WEIGHT_MAX = (1 << 26) - 1
 GAIN_MAX = (1 << 22) - 1
 COMMUNITY_MAX = (1 << 22) - 1
@@ -163,28 +165,35 @@ def pieces(items):
     return [items[start:start + W] for start in range(0, len(items), W)]
 
 
-def words(communities):
-    """Group the ascending communities of one reduced piece into (bucket, word) writes."""
-    homes = [bucket(community) for community in communities]
-    index = 0
-    while index < len(communities):
-        size = 2 if index + 1 < len(communities) and homes[index + 1] == homes[index] else 1
-        yield homes[index], communities[index:index + size]
-        index += size
+def landed_pairs(communities):
+    """Communities in landing order: pieces in stream order, each reduced to ascending communities."""
+    for piece in pieces(communities):
+        yield from sorted(set(piece))
+
+
+def landing_writes(communities):
+    """Communities written to the buckets, one pair a word, in write order."""
+    cache = OrderedDict()
+    for community in landed_pairs(communities):
+        if community in cache:
+            cache.move_to_end(community)
+            continue
+        if len(cache) == LANDING_CACHE:
+            yield cache.popitem(last=False)[0]
+        cache[community] = True
+
+    # flush, least recently used first
+    yield from cache
 
 
 def spill_overflows(communities):
     """Overflow outcome of a spilled vertex from its community numbers in stream order."""
-    held = [0] * BUCKETS
-    seen = set()
-    for piece in pieces(communities):
-        for home, word in words(sorted(set(piece))):
-            if held[home] >= BUCKET_FULL:
-                return True
-            for community in word:
-                if community not in seen:
-                    seen.add(community)
-                    held[home] += 1
+    held = [set() for _ in range(BUCKETS)]
+    for community in landing_writes(communities):
+        stored = held[bucket(community)]
+        if len(stored) >= BUCKET_FULL:
+            return True
+        stored.add(community)
     return False
 
 
@@ -195,7 +204,7 @@ def vertex_result(batch, slot, descriptor, records):
     spilled = len(records) > W
     if spilled and spill_overflows([record.community for record in records]):
         return Result(batch, slot, overflow=True), True
-    # saturating sums of non-negative weights do not depend on the grouping into pieces and buckets
+    # saturating sums of non-negative weights do not depend on the grouping into pieces, cache and buckets
     sums = weight_sums(records)
     moved, community, gain = decide(descriptor, sums)
     return Result(batch, slot, moved, False, community, gain), spilled

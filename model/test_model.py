@@ -1,5 +1,7 @@
 import filecmp
+import random
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pytest
@@ -192,60 +194,123 @@ def spilled(communities, degree=UNIT):
     return outcome
 
 
+def repeated(community, times=W):
+    return [community] * times
+
+
+def writes(communities):
+    return list(sra.landing_writes(communities))
+
+
 def test_degree_sixteen_is_not_spilled():
     sixteen = towards([(community, UNIT, 0) for community in BUCKET_ZERO[:16]])
     outcome, was_spilled = sra.vertex_result(0, 0, Descriptor(1, 0, 0, 0), sixteen)
     assert not was_spilled
     assert outcome == Result(0, 0, True, False, 0, UNIT)
 
-    # 8 paired words fill bucket 0 with 16, and the 17th record is a word of its own
-    assert spilled(BUCKET_ZERO[:16] + [BUCKET_ZERO[0]]) == Result(0, 0, overflow=True)
-    assert spilled(BUCKET_ZERO[:16] + [LOW[0]]) == Result(0, 0, True, False, 0, UNIT)
+    # the 17th record spills the vertex, and 16 communities of bucket 0 overflow it
+    assert spilled(BUCKET_ZERO[:16] + [LOW[0]]) == Result(0, 0, overflow=True)
+    assert spilled(BUCKET_ZERO[:15] + LOW[:2]) == Result(0, 0, True, False, 0, UNIT)
 
 
-def test_fourteen_plus_a_word_of_two_fits():
-    first = BUCKET_ZERO[:14] + BUCKET_ZERO[:2]
-    second = BUCKET_ZERO[14:16]
-    assert not sra.spill_overflows(first + second)
-    assert spilled(first + second) == Result(0, 0, True, False, 0, 2 * UNIT)
+def test_fifteen_communities_fill_a_bucket():
+    # one pair a word, so the 15th community lands in a bucket of 14 and the 16th in a full one
+    assert not sra.spill_overflows(BUCKET_ZERO[:15] + LOW[:2])
+    assert sra.spill_overflows(BUCKET_ZERO[:16] + LOW[:1])
+    assert sra.spill_overflows(LOW[:2] + BUCKET_ZERO[:16])
+    assert not sra.spill_overflows(LOW[:2] + BUCKET_ZERO[:15] + HIGH[:15])
 
 
-def test_fifteen_overflows():
-    first = BUCKET_ZERO[:15] + [BUCKET_ZERO[0]]
+def test_full_bucket_takes_no_word():
+    first = BUCKET_ZERO[:15] + [LOW[4]]
+    # the first piece evicts 12 pairs and leaves BUCKET_ZERO[11:15] in the cache
+    assert writes(first) == BUCKET_ZERO[:1] + [LOW[4]] + BUCKET_ZERO[1:15]
     assert not sra.spill_overflows(first + [LOW[4]])
     assert spilled(first + [LOW[4]]).moved
 
-    # any word into that bucket, a community already held included
-    for extra in (BUCKET_ZERO[0], BUCKET_ZERO[14], BUCKET_ZERO[15]):
+    # a hit writes nothing, so bucket 0 ends at exactly 15
+    assert not sra.spill_overflows(first + [BUCKET_ZERO[14]])
+    assert spilled(first + [BUCKET_ZERO[14]]).moved
+
+    # a new community, or a held one evicted earlier and written again
+    for extra in (BUCKET_ZERO[0], BUCKET_ZERO[15]):
         assert sra.spill_overflows(first + [extra])
         assert spilled(first + [extra], degree=0xFFFF) == Result(0, 0, overflow=True)
 
 
-def test_words_pair_only_within_a_piece():
-    first = BUCKET_ZERO[:14] + LOW[:2]
-    # the two new communities in one piece form one word
-    assert not sra.spill_overflows(first + [BUCKET_ZERO[14], BUCKET_ZERO[15]])
-    # last pair of one piece and first pair of the next are two words
-    second = LOW[2:17] + [BUCKET_ZERO[14]]
-    assert not sra.spill_overflows(first + second)
-    assert sra.spill_overflows(first + second + [BUCKET_ZERO[15]])
-    # a pair in another bucket between them splits the word
-    assert sra.spill_overflows(first + [BUCKET_ZERO[14], BUCKET_ZERO[14] + 1, BUCKET_ZERO[15]])
+def test_landing_order():
+    # pieces in stream order, each reduced to ascending communities
+    assert list(sra.landed_pairs([30, 10, 30, 20] * 4 + [5, 40, 5])) == [10, 20, 30, 5, 40]
 
 
 def test_pieces_follow_stream_order():
-    # same communities, cut into pieces in two stream orders
-    fits = BUCKET_ZERO[:14] + HIGH[:2] + BUCKET_ZERO[14:16]
-    spills = BUCKET_ZERO[:15] + HIGH[:1] + HIGH[1:2] + BUCKET_ZERO[15:16]
-    assert sorted(fits) == sorted(spills)
-    assert not sra.spill_overflows(fits)
-    assert sra.spill_overflows(spills)
+    # BUCKET_ZERO[0] twice: once in one piece, or again after its eviction
+    once = BUCKET_ZERO[:1] + BUCKET_ZERO[:15] + LOW[:1]
+    twice = BUCKET_ZERO[:15] + LOW[:1] + BUCKET_ZERO[:1]
+    assert sorted(once) == sorted(twice)
+    assert not sra.spill_overflows(once)
+    assert sra.spill_overflows(twice)
+
+
+def test_cache_hits_write_nothing():
+    # four communities write nothing before the flush, whatever the degree
+    assert writes(LOW[:4] * 300) == LOW[:4]
+    assert writes(repeated(LOW[5], 100)) == [LOW[5]]
+    assert writes([community for community in LOW[:4] for _ in range(W)] * 5) == LOW[:4]
+
+    # a fifth community in rotation misses every time
+    assert writes([community for community in LOW[:5] for _ in range(W)] * 3) == LOW[:5] * 3
+
+    # 200 more records towards a cached community of the crowded bucket
+    crowded = BUCKET_ZERO[:15] + LOW[:1] + repeated(BUCKET_ZERO[14], 200)
+    assert not sra.spill_overflows(crowded)
+    assert spilled(crowded) == Result(0, 0, True, False, BUCKET_ZERO[14], 201 * UNIT)
+
+
+def test_eviction_takes_least_recently_used():
+    # the hit on 10 renews it, so 50 evicts 20
+    assert writes([10, 20, 30, 40] * 4 + repeated(10) + repeated(50)) == [20, 30, 40, 10, 50]
+    assert writes([10, 20, 30, 40] * 4 + repeated(50)) == [10, 20, 30, 40, 50]
+
+    # bucket 0 holds 11 after the first piece, and BUCKET_ZERO[11:15] are cached
+    first = BUCKET_ZERO[:15] + LOW[:1] + repeated(BUCKET_ZERO[11]) + repeated(LOW[1])
+    assert writes(first)[:13] == BUCKET_ZERO[:1] + LOW[:1] + BUCKET_ZERO[1:11] + BUCKET_ZERO[12:13]
+
+    # the renewed BUCKET_ZERO[11] is still cached, the evicted BUCKET_ZERO[12] is written twice
+    assert not sra.spill_overflows(first + repeated(BUCKET_ZERO[11]))
+    assert sra.spill_overflows(first + repeated(BUCKET_ZERO[12]))
+
+
+def test_flush_oldest_first():
+    assert writes([10, 20, 30, 40] * 4 + repeated(20)) == [10, 30, 40, 20]
+    assert writes([40, 30, 20, 10] * 4) == [10, 20, 30, 40]
+
+    # bucket 0 holds BUCKET_ZERO[:14] at the flush, which writes the new BUCKET_ZERO[14] and then BUCKET_ZERO[0] again
+    held = BUCKET_ZERO[:14] + LOW[:2] + LOW[2:6] * 4 + repeated(BUCKET_ZERO[14]) + repeated(BUCKET_ZERO[0])
+    assert writes(held)[-4:] == LOW[4:6] + [BUCKET_ZERO[14], BUCKET_ZERO[0]]
+    assert sra.spill_overflows(held)
+
+    # after a hit on BUCKET_ZERO[14] it is flushed last, and bucket 0 ends at 15
+    renewed = held + repeated(BUCKET_ZERO[14])
+    assert writes(renewed)[-4:] == LOW[4:6] + [BUCKET_ZERO[0], BUCKET_ZERO[14]]
+    assert not sra.spill_overflows(renewed)
 
 
 def test_capacity_of_consecutive_communities():
     # 15 aligned blocks of 128 put exactly 15 communities in every bucket
     assert not sra.spill_overflows(list(range(15 * 128)))
     assert sra.spill_overflows(list(range(15 * 128 + 1)))
+
+
+def test_each_community_once_overflows_at_sixteen_in_a_bucket():
+    rng = random.Random(5)
+    outcomes = set()
+    for _ in range(40):
+        communities = rng.sample(range(sra.COMMUNITY_MAX + 1), rng.randint(900, 1300))
+        crowded = max(Counter(map(sra.bucket, communities)).values()) >= 16
+        assert sra.spill_overflows(communities) == crowded
+        outcomes.add(crowded)
+    assert outcomes == {False, True}
 
 
 # batches and streams

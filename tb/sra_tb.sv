@@ -127,6 +127,11 @@ module sra_tb;
   int own [COUNTERS];
   int results_total = 0;
 
+  // counters against counters.hex, less what was cleared and plus what the bench added
+  logic [31:0] cleared [COUNTERS];
+  int added [COUNTERS];
+  logic [31:0] final_counters [COUNTERS];
+
   // stimulus settings
   bit   gate_records = 1'b1;
   int   rec_gap_percent = 0, desc_gap_percent = 0, pause_longest = 1;
@@ -304,6 +309,12 @@ module sra_tb;
     csr_edge_before = csr_edge;
     csr_edge = csr_enable_seen;
     csr_enable_seen = csr_clk_en;
+
+    // a BIST run ends with both expected batch numbers at RESTART_BATCH, as after a core reset
+    if (mbist_done && !mbist_done_seen) begin
+      rec_expected = restart_value;
+      desc_expected = restart_value;
+    end
 
     // record stream
     if (rec_tvalid) rec_valid_cycles++;
@@ -860,11 +871,6 @@ module sra_tb;
     return rec_valid_cycles == 0 ? 0.0 : 8.0 * real'(rec_beats_counted) / real'(rec_valid_cycles);
   endfunction
 
-  // counters against counters.hex, less what was cleared and plus what the bench added
-  logic [31:0] cleared [COUNTERS];
-  int added [COUNTERS];
-  logic [31:0] final_counters [COUNTERS];
-
   task automatic finish_run(input bit check_status);
     logic [31:0] wanted;
     ticks(64);
@@ -1134,6 +1140,12 @@ module sra_tb;
     expect_read(CTRL, 32'h3, 32'h0, "CTRL");
   endtask
 
+  task automatic set_restart_batch(input logic [7:0] value, input string what);
+    expect_write(RESTART_BATCH, {24'b0, value}, OKAY, {what, ": RESTART_BATCH"});
+    expect_read(RESTART_BATCH, 32'hff, {24'b0, value}, {what, ": RESTART_BATCH"});
+    restart_value = value;
+  endtask
+
   task automatic bist_results(input string what);
     expect_read(STATUS, 32'h18, 32'h08, {what, ": STATUS.BIST_DONE set, BIST_FAIL clear"});
     expect_read(BIST_RESULT, 32'hf_ffff, 32'h0, {what, ": BIST_RESULT"});
@@ -1141,6 +1153,8 @@ module sra_tb;
 
   task automatic csr_bist_run();
     logic [31:0] values [COUNTERS];
+    logic [31:0] rec_discarded_before, desc_discarded_before;
+    logic [1:0] response;
     int records_first, results_first, spilled_first, overflows_first, waited;
 
     if (batch_count < 3) begin
@@ -1199,6 +1213,7 @@ module sra_tb;
     if (failed) return;
 
     // BIST from the register
+    set_restart_batch(batch_number[1], "before BIST_START");
     expect_write(IRQ_ENABLE, 32'h08, OKAY, "IRQ_ENABLE BIST_DONE");
     expect_write(CTRL, BIST_START, OKAY, "BIST_START");
     ticks(32);
@@ -1214,6 +1229,8 @@ module sra_tb;
     if (failed) return;
 
     // BIST from a rising edge of mbist_start
+    set_restart_batch(batch_number[1], "before mbist_start");
+    if (failed) return;
     mbist_start = 1'b1;
     waited = 0;
     while (!failed && mbist_done_seen) begin
@@ -1233,6 +1250,8 @@ module sra_tb;
     if (failed) return;
 
     // a BIST request while the second batch is in flight must wait for it
+    set_restart_batch(batch_number[2], "before the BIST with a batch in flight");
+    if (failed) return;
     rec_limit = rec_end[1];
     desc_limit = desc_end[1];
     while (!failed && rec_sent < rec_start[1] + (rec_end[1] - rec_start[1]) / 2 + 1 && !inputs_done()) tick();
@@ -1251,9 +1270,15 @@ module sra_tb;
     done_must_stay_low = 1'b0;
     if (failed) return;
 
-    // the inputs stay closed until the run ends; offer the next batch to see it
+    // the inputs stay closed until the run ends; offer a stray beat on each stream and the next batch to see it
+    csr_read(RECORDS + 12'(4 * C_REC_DISCARDED), rec_discarded_before, response);
+    if (!failed && response != OKAY) fail($sformatf("read of REC_DISCARDED answered %0d", response));
+    csr_read(RECORDS + 12'(4 * C_DESC_DISCARDED), desc_discarded_before, response);
+    if (!failed && response != OKAY) fail($sformatf("read of DESC_DISCARDED answered %0d", response));
+    if (failed) return;
     ticks(32);
     inputs_closed = 1'b1;
+    offer_discards(1, 1);
     gate_records = 1'b0;
     rec_limit = rec_total;
     desc_limit = desc_total;
@@ -1262,6 +1287,15 @@ module sra_tb;
     gate_records = 1'b1;
     bist_results("BIST requested with a batch in flight");
     expect_write(STATUS, 32'h08, OKAY, "W1C BIST_DONE");
+    if (failed) return;
+
+    // the stray beats are discarded, and none of the restart batch is
+    while (!failed && !(rec_inject == rec_inject_taken && desc_inject == desc_inject_taken)) tick();
+    ticks(16);
+    expect_read(RECORDS + 12'(4 * C_REC_DISCARDED), 32'hffff_ffff, rec_discarded_before + 1,
+                "REC_DISCARDED after a stray record beat that followed the BIST");
+    expect_read(RECORDS + 12'(4 * C_DESC_DISCARDED), 32'hffff_ffff, desc_discarded_before + 1,
+                "DESC_DISCARDED after a stray descriptor beat that followed the BIST");
     if (failed) return;
 
     // traffic after the BIST runs

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it. A second reading of the plan added cases S1 to S6. The specification then changed the
 chunk builder, the spill buffer and the batch rules, and was reviewed again in the same way, with only
-the requirements and the specification in hand. That review gave cases C1 to C11. Each row gives the failing case, its
+the requirements and the specification in hand. That review gave cases C1 to C11. A third review,
+of the landing cache that the workload run called for, gave C12 to C19. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow run that covers it. Runs are
 named as in the testbench (``test=NAME``). Whether a run passes is recorded in runs/, not here.
 
@@ -201,3 +202,59 @@ named as in the testbench (``test=NAME``). Whether a run passes is recorded in r
      - low
      - Corrected in the specification.
      -
+   * - C12
+     - Root gates enabled by the ingress early term and occupancy alone would stop the sorter when a
+       batch ends with a spilled vertex of degree 17, so its drain pass never enters.
+     - high
+     - The sorter's enable includes the chunk builder's held records and the open spilled vertex up to
+       its drain end. The specification now says so.
+     - ``spill_few`` (back-to-back spilled vertices), ``drain_stop``
+   * - C13
+     - A compaction whose word set is taken at its reads rather than at its trigger can count a pair
+       landed between its two read cycles twice, or free it, and a drain can start while a triggered
+       compaction has not yet issued.
+     - high
+     - Not settled in the specification. The random unit runs of the spill manager (400 seeds) and the
+       spill runs of the testbench found no lost or doubled sum. Listed as open.
+     - ``spill_few``, ``spill_distinct``, ``spill_capacity``
+   * - C14
+     - A pair that waits for a compaction which covered only part of the bucket can be flagged as an
+       overflow with 11 distinct communities, so the outcome would depend on timing.
+     - medium
+     - The rule decides overflow only when the bucket holds 15 or more distinct communities, which
+       needs a compaction of every used word. The model and the spill runs agree on every overflow
+       seen. Listed as open until a directed test orders the arrivals this way.
+     - ``spill_capacity``
+   * - C15
+     - A bucket of seven or more distinct communities keeps four or more words after compaction, so a
+       trigger at four used words compacts it again and again.
+     - medium
+     - None yet. It costs free chunk cycles and macro reads, not results. Listed as open.
+     - ``spill_distinct``
+   * - C16
+     - The line rate of a spilled vertex of four communities or fewer rests on a landing rate that the
+       specification does not state.
+     - medium
+     - The workload run measures it: 7.99 records per cycle with spilled vertices of one or two
+       communities.
+     - ``workload``
+   * - C17
+     - Pieces that each hold the same five to sixteen communities scan the four-entry cache and miss on
+       every pair, so such a vertex falls to 40% of the line rate or less.
+     - medium
+     - None. The throughput target covers vertices of degree W or less. Such a vertex stalls its own
+       input, and ``spill_distinct`` records its rate.
+     - ``spill_distinct``
+   * - C18
+     - Landing writes outrank bucket reads, so a compaction can wait while the landing stage writes
+       every cycle.
+     - medium
+     - None yet. A waiting pair stops the landing stage, which frees the macros. Listed as open.
+     -
+   * - C19
+     - Each spilled vertex costs about 24 cycles of stalled input after its last piece, and
+       ``STALL_CYCLES`` counted a landing stall that no longer exists.
+     - low
+     - The cost stands as a known limit of spilled vertices. ``STALL_CYCLES`` now counts the queue
+       stall only.
+     - ``spill_few``

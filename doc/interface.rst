@@ -207,7 +207,7 @@ OKAY, and a write to one is ignored with OKAY. ``wstrb`` is ignored, and every w
      - ``STALL_CYCLES``
      - RO
      - 0
-     - cycles in which the queue or landing stall held the sorter
+     - cycles in which the candidate queue's stall held the sorter
    * - 0x03C
      - ``BATCHES``
      - RO

@@ -398,7 +398,9 @@ Clock gating
 Every pipeline register bank is behind a kit clock gate whose enable is its stage's valid, ORed with
 the registered reset. Root gates for the sorter, reducer, gain stage and spill manager are enabled by
 an early term of the ingress registers, one cycle ahead, ORed with the region's own occupancy and with
-the reset. The gain stage and result packer are enabled while the candidate queue, any gain stage or
+the reset. The sorter's occupancy includes the chunk builder's held records and an open spilled vertex
+from its first piece to its drain end, so a flush, compaction or drain pass always finds the sorter
+clocked after the input has stopped. The gain stage and result packer are enabled while the candidate queue, any gain stage or
 the result FIFO holds data, never by ``res_tready``, which only stalls. Each SRAM wrapper holds
 ``ce_in`` low and its clock gated when the macro is idle.
 

@@ -61,6 +61,12 @@ class Case:
             if community not in self.totals:
                 return community
 
+    def adopt(self, other):
+        # batches built from their own seed follow on, so that what came before is drawn as it was
+        for batch in other.batches:
+            batch.number = (self.batches[-1].number + 1) & 0xFF
+            self.batches.append(batch)
+
     def batch(self, size, number=None):
         if number is None:
             number = (self.batches[-1].number + 1) & 0xFF if self.batches else 0
@@ -188,7 +194,8 @@ def fill(case, batch, skip=(), empty=0.1, spill=0.0, top=16):
 
 
 def case_spill_few():
-    case = Case("spill_few", 13, "spilled vertices of few communities, 64 distinct, back-to-back spilled vertices")
+    case = Case("spill_few", 13, "spilled vertices of few communities, 64 distinct, back-to-back spilled vertices, "
+                "full-weight sums of 2^21 or more in one bucket")
     rng = case.rng
     first = case.batch(200)
     case.vertex(first, 5, 600, spread=3)
@@ -205,11 +212,34 @@ def case_spill_few():
     crowded = [129 * k for k in range(14)]
     case.listed_vertex(second, 4, [crowded[index % 14] for index in range(64)])
     fill(case, second, skip={0, 1, 2, 3, 4})
+    more = Case(case.name, 113, "")
+    third = more.batch(40)
+    heavy = {3: (1, 3), 12: (2, 4), 21: (3, 5), 30: (4, 6)}
+    for slot, (bucket_number, best) in heavy.items():
+        heavy_vertex(more, third, slot, bucket_number, best)
+    fill(more, third, skip=set(heavy))
+    case.adopt(more)
     return case
 
 
+def heavy_vertex(case, batch, slot, bucket_number, best):
+    # twelve communities of one bucket, each summing to between 2^21 and 2^22 at full weight
+    rng = case.rng
+    crowd = [(bucket_number << 14) + 129 * k for k in range(12)]
+    for community in crowd:
+        case.fix_total(community, 64)
+    counts = [rng.randint(36, 58) for _ in crowd]
+    counts[best] = 62
+    home = crowd[(best + 6) % len(crowd)]
+    neighbours = [(community, 0xFFFF) for community, count in zip(crowd, counts) for _ in range(count)]
+    rng.shuffle(neighbours)
+    degree = min(sum(weight for _, weight in neighbours), WEIGHT_MAX)
+    batch.set(slot, Descriptor(home, degree, 80, 16), neighbours)
+
+
 def case_spill_capacity():
-    case = Case("spill_capacity", 14, "spilled vertices of 600 to 2,100 distinct communities, bucket-occupancy and landing-cache boundaries")
+    case = Case("spill_capacity", 14, "spilled vertices of 600 to 2,100 distinct communities, bucket-occupancy and "
+                "landing-cache boundaries, a bucket filled by a community of every rank")
     rng = case.rng
     batch = case.batch(64)
     hubs = {}
@@ -253,7 +283,41 @@ def case_spill_capacity():
     for slot, communities in zip(slots, edges):
         case.listed_vertex(batch, slot, communities, shuffle=False)
     fill(case, batch, skip=set(slots[:len(edges)]))
+
+    # the community that fills a bucket to 15 at every rank among them, a 16th then overflows
+    more = Case(case.name, 114, "")
+    batch = more.batch(64)
+    slots = range(2, 62, 4)
+    others = [community for community in range(2048, 4096) if sra.bucket(community) != 0]
+    for rank, slot in enumerate(slots):
+        filler = others[4 * rank: 4 * rank + 4]
+        more.listed_vertex(batch, slot, crowded_fill(same, rank, filler[:2], filler[2:]), shuffle=False)
+    wide = 3 << 20
+    wide_vertex(more, batch, 63, range(wide, wide + 15 * 128))
+    fill(more, batch, skip=set(slots) | {63})
+    case.adopt(more)
     return case
+
+
+def crowded_fill(same, rank, kept, fresh):
+    # same[rank] is written to a bucket that holds the other 14 of same[:15], then same[15] overflows it
+    held = same[:rank] + same[rank + 1:15]
+    hits = [same[rank], same[15]] + kept
+    return (held + held[:2] + [community for community in hits for _ in range(4)] * 5
+            + [community for community in fresh for _ in range(8)])
+
+
+def wide_vertex(case, batch, slot, communities):
+    # fifteen communities a bucket and two weights with disjoint bits, so that a pair merged with another stands out
+    rng = case.rng
+    communities = list(communities)
+    weights = {community: rng.choice((0x0F00, 0x3000)) for community in communities}
+    weights[rng.choice(communities)] = 0x3E00
+    for community in communities:
+        case.fix_total(community, 0)
+    neighbours = [(community, weights[community]) for community in communities]
+    degree = sum(weights.values())
+    batch.set(slot, Descriptor(case.fresh_community(), degree, 0, 0), neighbours)
 
 
 def stay_vertices(case, batch):
@@ -412,8 +476,37 @@ def random_batch(case, batch, records=True):
         tie_vertices(case, batch, rng.sample(range(len(batch)), min(6, len(batch) // 8)))
 
 
+def near_vertex(case, batch, slot):
+    # communities one low bit apart in one 4,096 window; the best sums several records, and each rival
+    # beats any part of that sum, so a best split in two moves the result
+    rng = case.rng
+    while True:
+        best = rng.randint(0, COMMUNITY_MAX)
+        bits = rng.sample(range(12), rng.randint(2, 4))
+        communities = [best] + [best ^ (1 << bit) for bit in bits]
+        if not any(community in case.totals for community in communities):
+            break
+    total = rng.randint(0, 0x4000)
+    for community in communities:
+        case.fix_total(community, total)
+    step = rng.randint(0x0C00, 0x1800)
+    count = rng.randint(3, 5)
+    best_sum = step * count
+    neighbours = [(best, step)] * count
+    for rival in communities[1:]:
+        left = rng.randint(best_sum - step + 1, best_sum - 1)
+        for parts in range(rng.randint(1, 3), 0, -1):
+            part = left if parts == 1 else rng.randint(1, left - parts + 1)
+            neighbours.append((rival, part))
+            left -= part
+    rng.shuffle(neighbours)
+    share = rng.randint(0, 0xFFFF - total)
+    degree = sum(weight for _, weight in neighbours) + rng.randint(0, 4 * UNIT)
+    batch.set(slot, Descriptor(case.fresh_community(), degree, total + share, share), neighbours)
+
+
 def case_random(name, seed, home_saturates, strays):
-    case = Case(name, seed, "random mixture over the full field ranges")
+    case = Case(name, seed, "random mixture over the full field ranges, then communities one low bit apart")
     rng = case.rng
     sizes = [rng.randint(2, 400) for _ in range(4)] + [1, rng.randint(20, 80)]
     rng.shuffle(sizes)
@@ -451,6 +544,16 @@ def case_random(name, seed, home_saturates, strays):
             wrong = rng.randint(0x80, 0xFF)
             case.rec_stray.append((position, sra.RecordBeat(wrong, rng.random() < 0.3, (1 << 64) - 1,
                                                            rng.getrandbits(512))))
+
+    # near keys, drawn apart from the rest
+    more = Case(name, seed + 1000, "")
+    batch = more.batch(96)
+    for slot in range(96):
+        if slot % 4 == 3:
+            more.vertex(batch, slot, more.rng.randint(0, 6))
+        else:
+            near_vertex(more, batch, slot)
+    case.adopt(more)
     return case
 
 

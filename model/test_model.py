@@ -313,6 +313,61 @@ def test_each_community_once_overflows_at_sixteen_in_a_bucket():
     assert outcomes == {False, True}
 
 
+def test_bucket_filled_by_every_rank():
+    for rank in range(15):
+        communities = gen_cases.crowded_fill(BUCKET_ZERO, rank, HIGH[:2], HIGH[2:4])
+        filled = [community for community in writes(communities) if sra.bucket(community) == 0]
+        assert sorted(filled[:14]) == BUCKET_ZERO[:rank] + BUCKET_ZERO[rank + 1:15]
+        assert filled[14:16] == [BUCKET_ZERO[rank], BUCKET_ZERO[15]]
+        assert sra.spill_overflows(communities)
+        moved = [HIGH[5] if community == BUCKET_ZERO[15] else community for community in communities]
+        assert not sra.spill_overflows(moved)
+
+
+# generated vertices
+
+def generated(build, *args, seed=1):
+    case = gen_cases.Case("check", seed, "")
+    batch = case.batch(1)
+    build(case, batch, 0, *args)
+    return batch.descriptors[0], batch.records()
+
+
+def test_heavy_vertex_sums_hold_bit_21():
+    descriptor, records = generated(gen_cases.heavy_vertex, 2, 4)
+    sums = sra.weight_sums(records)
+    assert len(sums) == 12 and {sra.bucket(community) for community in sums} == {2}
+    assert all(1 << 21 <= weight < 1 << 22 for weight, _ in sums.values())
+    best = sorted(sums)[4]
+    assert sra.decide(descriptor, sums)[:2] == (True, best)
+
+    # the best less 2^21 is no longer the best
+    sums[best] = (sums[best][0] - (1 << 21), sums[best][1])
+    assert sra.decide(descriptor, sums)[1] != best
+
+
+def test_near_vertex_best_split_moves_the_result():
+    for seed in range(40):
+        descriptor, records = generated(gen_cases.near_vertex, seed=seed)
+        assert len(records) <= W
+        assert len({record.community >> 12 for record in records}) == 1
+        sums = sra.weight_sums(records)
+        moved, best, _ = sra.decide(descriptor, sums)
+        assert moved
+        smallest = min(record.weight for record in records if record.community == best)
+        assert all(sums[best][0] - smallest < weight < sums[best][0] for community, (weight, _) in sums.items()
+                   if community != best)
+
+
+def test_wide_vertex_fills_every_bucket_to_fifteen():
+    descriptor, records = generated(gen_cases.wide_vertex, range(3 << 20, (3 << 20) + 15 * 128))
+    assert set(Counter(sra.bucket(record.community) for record in records).values()) == {15}
+    assert not sra.spill_overflows([record.community for record in records])
+    best = [record.community for record in records if record.weight == 0x3E00]
+    assert len(best) == 1 and 0x0F00 | 0x3000 > 0x3E00
+    assert sra.decide(descriptor, sra.weight_sums(records)) == (True, best[0], 0x3E00)
+
+
 # batches and streams
 
 def stream_batch(number, descriptors, records):

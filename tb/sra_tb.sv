@@ -139,6 +139,7 @@ module sra_tb;
   int   ready_percent = 100;
   int   late_ready = 0;
   int   axi_ready_delay = 0;
+  int   long_stall_every = 0, long_stall_cycles = 0, stall_left = 0;
   int   rec_limit = 0, desc_limit = 0;
   bit   streams_frozen = 1'b0;
   logic [31:0] random_state = 32'h1234_5678;
@@ -404,6 +405,9 @@ module sra_tb;
           fail("csr_rvalid fell or csr_rdata/csr_rresp changed before csr_rready");
         if (csr_bvalid && (aw_count <= b_count || w_count <= b_count)) fail("csr_bvalid without an accepted write address and data");
         if (csr_rvalid && ar_count <= r_count) fail("csr_rvalid without an accepted read address");
+        if (aw_hs && aw_count > b_count + int'(b_hs)) fail("a write address was taken while an earlier write was unanswered");
+        if (w_hs && w_count > b_count + int'(b_hs)) fail("write data were taken while an earlier write was unanswered");
+        if (ar_hs && ar_count > r_count + int'(r_hs)) fail("a read address was taken while an earlier read was unanswered");
       end
       if (aw_hs) begin aw_count++; aw_edge = csr_edges; last_progress = cycle; end
       if (w_hs) begin w_count++; w_edge = csr_edges; end
@@ -494,6 +498,11 @@ module sra_tb;
         res_tready = res_age >= late_ready;
       end
     endcase
+    if (long_stall_every > 0 && cycle % long_stall_every == long_stall_every / 2) stall_left = long_stall_cycles;
+    if (stall_left > 0) begin
+      stall_left--;
+      res_tready = 1'b0;
+    end
   end
 
   // case files
@@ -745,6 +754,90 @@ module sra_tb;
         return;
       end
     end
+  endtask
+
+  // two writes back to back; the leading half of each write is offered as soon as the previous one is taken,
+  // the other half only after lag csr_clk cycles (order 1 data first, 2 address first)
+  task automatic write_pair(input logic [11:0] address [2], input logic [31:0] data [2], input int order, input int lag,
+                            input string what);
+    int addresses, words, answers, delay, waited;
+    csr_cycle();
+    addresses = 0;
+    words = 0;
+    answers = 0;
+    delay = lag;
+    waited = 0;
+    csr_bready = 1'b1;
+    if (order == 2) begin
+      csr_awaddr = address[0];
+      csr_awvalid = 1'b1;
+    end else begin
+      csr_wdata = data[0];
+      csr_wvalid = 1'b1;
+    end
+    while (!failed && answers < 2) begin
+      csr_cycle();
+      if (failed) return;
+      if (csr_awvalid && aw_hs) begin
+        addresses++;
+        csr_awvalid = 1'b0;
+      end
+      if (csr_wvalid && w_hs) begin
+        words++;
+        csr_wvalid = 1'b0;
+      end
+      if (b_hs) begin
+        answers++;
+        if (b_resp != OKAY) fail($sformatf("%s: write %0d of a back-to-back pair answered %0d", what, answers, b_resp));
+      end
+      if (delay > 0) delay--;
+      if (!csr_awvalid && addresses < 2 && (order == 2 || delay == 0)) begin
+        csr_awaddr = address[addresses];
+        csr_awvalid = 1'b1;
+      end
+      if (!csr_wvalid && words < 2 && (order == 1 || delay == 0)) begin
+        csr_wdata = data[words];
+        csr_wvalid = 1'b1;
+      end
+      if (++waited > 1000) fail($sformatf("%s: back-to-back writes got %0d of 2 responses", what, answers));
+    end
+    csr_bready = 1'b0;
+  endtask
+
+  // two reads back to back, the second address offered as soon as the first is taken, rready low for lag cycles
+  task automatic read_pair(input logic [11:0] address [2], input logic [31:0] mask [2], input logic [31:0] value [2], input int lag,
+                           input string what);
+    int addresses, answers, delay, waited;
+    csr_cycle();
+    csr_araddr = address[0];
+    csr_arvalid = 1'b1;
+    csr_rready = 1'b0;
+    addresses = 0;
+    answers = 0;
+    delay = lag;
+    waited = 0;
+    while (!failed && answers < 2) begin
+      csr_cycle();
+      if (failed) return;
+      if (csr_arvalid && ar_hs) begin
+        addresses++;
+        csr_arvalid = 1'b0;
+      end
+      if (r_hs) begin
+        if (r_resp != OKAY || (r_data & mask[answers]) != (value[answers] & mask[answers]))
+          fail($sformatf("%s: read %0d of a back-to-back pair, of %03h, gave %08h response %0d, expected %08h under mask %08h", what,
+                         answers + 1, address[answers], r_data, r_resp, value[answers], mask[answers]));
+        answers++;
+      end
+      if (delay > 0) delay--;
+      csr_rready = delay == 0;
+      if (!csr_arvalid && addresses < 2) begin
+        csr_araddr = address[addresses];
+        csr_arvalid = 1'b1;
+      end
+      if (++waited > 1000) fail($sformatf("%s: back-to-back reads got %0d of 2 responses", what, answers));
+    end
+    csr_rready = 1'b0;
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
@@ -1125,6 +1218,17 @@ module sra_tb;
     expect_read(RESTART_BATCH, 32'hff, 32'h5a, "RESTART_BATCH");
     same_cycle_access(RESTART_BATCH, 32'h3c);
     expect_read(RESTART_BATCH, 32'hff, 32'h3c, "RESTART_BATCH after the same-cycle write");
+
+    // back to back, one write and one read at a time
+    write_pair('{IRQ_ENABLE, RESTART_BATCH}, '{32'h15, 32'h6b}, 2, 3, "address first");
+    expect_read(IRQ_ENABLE, 32'h1f, 32'h15, "IRQ_ENABLE after back-to-back writes, address first");
+    expect_read(RESTART_BATCH, 32'hff, 32'h6b, "RESTART_BATCH after back-to-back writes, address first");
+    write_pair('{RESTART_BATCH, IRQ_ENABLE}, '{32'h96, 32'h0a}, 1, 3, "data first");
+    expect_read(RESTART_BATCH, 32'hff, 32'h96, "RESTART_BATCH after back-to-back writes, data first");
+    expect_read(IRQ_ENABLE, 32'h1f, 32'h0a, "IRQ_ENABLE after back-to-back writes, data first");
+    read_pair('{ID, RESTART_BATCH}, '{32'hffff_ffff, 32'hff}, '{ID_VALUE, 32'h96}, 3, "ID then RESTART_BATCH");
+    expect_write(IRQ_ENABLE, 32'h0, OKAY, "IRQ_ENABLE");
+    expect_read(IRQ_ENABLE, 32'h1f, 32'h0, "IRQ_ENABLE");
     expect_write(RESTART_BATCH, 32'h0, OKAY, "RESTART_BATCH");
     expect_read(RESTART_BATCH, 32'hff, 32'h0, "RESTART_BATCH");
 
@@ -1332,6 +1436,10 @@ module sra_tb;
       ready_mode = 1;
       ready_percent = 60;
       axi_ready_delay = 3;
+      if (test_name == "random_2") begin
+        long_stall_every = 1500;
+        long_stall_cycles = 400;
+      end
     end else if (test_name == "drain_stop") ready_mode = 2;
     else if (test_name == "csr_bist" || test_name == "reset_csr") axi_ready_delay = 2;
 

@@ -25,6 +25,8 @@ module candidate_queue #(
   localparam int DEPTH      = BANKS * ROWS;
   localparam int PORTS      = LANES / BANKS;
   localparam int RANK_BITS  = $clog2(LANES + 1);
+  localparam int LEVELS     = $clog2(LANES);
+  localparam int PLACES     = BANKS + LANES - 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // entry fields
@@ -53,6 +55,33 @@ module candidate_queue #(
     for (int entry = offset; entry <= LANES; entry += BANKS)
       mask[entry] = 1'b1;
     return mask;
+  endfunction
+
+  // one-hot sum of two one-hot counts
+  function automatic logic [PLACES-1:0] join_counts(input logic [PLACES-1:0] lower, input logic [PLACES-1:0] upper);
+    logic [PLACES-1:0] joined;
+    joined = '0;
+    for (int lower_count = 0; lower_count < PLACES; lower_count++)
+      for (int upper_count = 0; upper_count < PLACES - lower_count; upper_count++)
+        joined[lower_count + upper_count] = joined[lower_count + upper_count] | (lower[lower_count] & upper[upper_count]);
+    return joined;
+  endfunction
+
+  // the bits sorted with their ones first, an odd-even merge sort whose compares are single gates
+  function automatic logic [LANES-1:0] sort_bits(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] sorted;
+    logic             high;
+    sorted = bits;
+    for (int span = 1; span < LANES; span = span * 2)
+      for (int step = span; step >= 1; step = step / 2)
+        for (int base = step % span; base + step < LANES; base = base + 2 * step)
+          for (int offset = 0; offset < step && base + offset + step < LANES; offset++)
+            if ((base + offset) / (2 * span) == (base + offset + step) / (2 * span)) begin
+              high = sorted[base + offset] | sorted[base + offset + step];
+              sorted[base + offset + step] = sorted[base + offset] & sorted[base + offset + step];
+              sorted[base + offset] = high;
+            end
+    return sorted;
   endfunction
 
   // banks after+1 up to upto, counted round the ring
@@ -88,32 +117,51 @@ module candidate_queue #(
     assign lane_entry[lane] = {1'b0, red_lanes[lane*76 +: 75], red_vertex_last[lane], kind[0]};
   end
 
-  // rank among the present lanes
-  logic [LANES-1:0][RANK_BITS-1:0] lane_rank;
-  logic [RANK_BITS-1:0]            present;
+  // tail of the queue, a bank and the next row to write in each bank
+  // the place prefix starts from a copy of the tail bank of its own, because the prefix loads it
+  // at every level and the copy keeps that load off the tail's other readers
+  logic [BANKS-1:0]           tail_bank;
+  logic [BANKS-1:0]           place_tail;
+  logic [BANKS-1:0][ROWS-1:0] write_row;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : ranks
+  // each lane's place is the tail bank plus the present lanes below it, its position counted from
+  // bank 0 of the tail's row: a parallel prefix of the one-hot counts of {tail bank, lane 0, ..,
+  // lane 14}, which is shallower than adders and needs no decoder behind it
+  logic [LEVELS:0][LANES-1:0][PLACES-1:0] place_sum;
+  logic [LANES-1:0][PLACES:0]             lane_place;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : places
     if (lane == 0) begin : first
-      assign lane_rank[lane] = '0;
+      assign place_sum[0][lane] = PLACES'(place_tail);
     end else begin : rest
-      assign lane_rank[lane] = RANK_BITS'($countones(lane_present[lane-1:0]));
+      assign place_sum[0][lane] = lane_present[lane-1] ? PLACES'(2) : PLACES'(1);
     end
+
+    for (genvar level = 0; level < LEVELS; level++) begin : levels
+      if (lane >= 2**level) begin : joined
+        assign place_sum[level+1][lane] = join_counts(place_sum[level][lane-2**level], place_sum[level][lane]);
+      end else begin : kept
+        assign place_sum[level+1][lane] = place_sum[level][lane];
+      end
+    end
+
+    // no lane reaches the place above the last, which only the last bank's third row would take
+    assign lane_place[lane] = {1'b0, place_sum[LEVELS][lane]};
   end
 
-  assign present = RANK_BITS'($countones(lane_present));
-
-  // entries written this cycle, as a count and as a thermometer
-  logic [RANK_BITS-1:0] written;
+  // entries written this cycle, as a thermometer and as a count
+  logic [LANES-1:0]     present_above;
   logic [LANES-1:0]     written_above;
+  logic [RANK_BITS-1:0] written;
   logic [BANKS-1:0]     written_offset;
 
-  assign written = ~take ? '0 : mark ? RANK_BITS'(1) : present;
+  assign present_above = sort_bits(lane_present);
 
   for (genvar entry = 0; entry < LANES; entry++) begin : thermometer
     if (entry == 0) begin : first
-      assign written_above[entry] = take & (mark | present != '0);
+      assign written_above[entry] = take & (mark | present_above[0]);
     end else begin : rest
-      assign written_above[entry] = take & ~mark & present > RANK_BITS'(entry);
+      assign written_above[entry] = take & ~mark & present_above[entry];
     end
   end
 
@@ -134,12 +182,15 @@ module candidate_queue #(
     assign written_offset[offset] = |(written_exactly & span_of(offset));
   end
 
+  always_comb begin
+    written = '0;
+    for (int entry = 1; entry <= LANES; entry++)
+      written = written | ({RANK_BITS{written_exactly[entry]}} & RANK_BITS'(entry));
+  end
+
   // write ports, two a bank: rank ((b - tail) mod 8) + 8q lands in bank b, q rows
   // after its write row, so port c of a bank feeds the rows r with r mod 2 = c and
   // takes the rank whose row falls in its class.
-  logic [BANKS-1:0]           tail_bank;
-  logic [BANKS-1:0][ROWS-1:0] write_row;
-
   logic [BANKS-1:0][PORTS-1:0]                 rank_valid;
   logic [BANKS-1:0][PORTS-1:0][ENTRY_BITS-1:0] port_entry;
 
@@ -156,8 +207,18 @@ module candidate_queue #(
       assign rank_valid[bank][class_index] = |(offset & written_above[class_index*BANKS +: BANKS]);
     end
 
+    // a bank behind the tail bank is written in the row after the tail's
+    logic behind_tail;
+
+    if (bank < BANKS - 1) begin : below_last
+      assign behind_tail = |tail_bank[BANKS-1:bank+1];
+    end else begin : last
+      assign behind_tail = 1'b0;
+    end
+
     for (genvar port = 0; port < PORTS; port++) begin : ports
       logic [PORTS-1:0]      rank_class;
+      logic [2:0]            port_row;
       logic [LANES-1:0]      select;
       logic [ENTRY_BITS-1:0] gathered;
 
@@ -166,18 +227,29 @@ module candidate_queue #(
         assign rank_class[(port - class_index + PORTS) % PORTS] = row_class[class_index];
       end
 
+      // the row of this port's place, counted from the tail's row, from registers alone
+      assign port_row[0] = ~behind_tail & rank_class[0];
+      assign port_row[1] = (behind_tail & rank_class[0]) | (~behind_tail & rank_class[1]);
+      assign port_row[2] = behind_tail & rank_class[1];
+
+      // a marker takes rank 0 in the tail bank, and no lane is taken beside it
+      logic marker_here;
+
+      assign marker_here = mark & offset[0] & rank_class[0];
+
       for (genvar lane = 0; lane < LANES; lane++) begin : selects
-        assign select[lane] = lane_present[lane] & rank_class[lane_rank[lane][3 +: $clog2(PORTS)]] & offset[lane_rank[lane][2:0]];
+        assign select[lane] = lane_present[lane] & ~mark & ((port_row[0] & lane_place[lane][bank])
+                                                          | (port_row[1] & lane_place[lane][bank+BANKS])
+                                                          | (port_row[2] & lane_place[lane][bank+2*BANKS]));
       end
 
       always_comb begin
-        gathered = '0;
+        gathered = {ENTRY_BITS{marker_here}} & marker_entry;
         for (int lane = 0; lane < LANES; lane++)
           gathered = gathered | ({ENTRY_BITS{select[lane]}} & lane_entry[lane]);
       end
 
-      // a marker takes rank 0 in the tail bank
-      assign port_entry[bank][port] = mark & offset[0] & rank_class[0] ? marker_entry : gathered;
+      assign port_entry[bank][port] = gathered;
     end
   end
 
@@ -285,17 +357,19 @@ module candidate_queue #(
     assign released[bank] = ~stall & ~|(stop & upto);
   end
 
-  // queue state; the count takes releases a cycle late, which only overstates it
+  // queue state; the count takes writes and releases a cycle late, and queue_full adds the writes
+  // back, so that only the late releases overstate it
   logic                  any_released;
   logic                  all_released;
   logic [BANKS-1:0]      next_head;
   logic [BANKS-1:0]      released_before;
+  logic [RANK_BITS-1:0]  written_before;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
 
   assign any_released = |released;
   assign all_released = &released;
-  assign count_next = count + COUNT_BITS'(written) - COUNT_BITS'($countones(released_before));
+  assign count_next = count + COUNT_BITS'(written_before) - COUNT_BITS'($countones(released_before));
 
   logic [BANKS-1:0]           next_tail;
   logic [BANKS-1:0][ROWS-1:0] next_write_row;
@@ -334,14 +408,17 @@ module candidate_queue #(
   always_ff @(posedge control_clock) begin
     if (reset) begin
       tail_bank <= BANKS'(1);
+      place_tail <= BANKS'(1);
       head_bank <= BANKS'(1);
       write_row <= {BANKS{ROWS'(1)}};
       read_row <= {BANKS{ROWS'(1)}};
       entry_valid <= '0;
       released_before <= '0;
+      written_before <= '0;
       count <= '0;
     end else begin
       tail_bank <= next_tail;
+      place_tail <= next_tail;
       head_bank <= next_head;
       for (int bank = 0; bank < BANKS; bank++) begin
         write_row[bank] <= next_write_row[bank];
@@ -349,11 +426,12 @@ module candidate_queue #(
         entry_valid[bank] <= (entry_valid[bank] | entry_written[bank]) & ~({ROWS{released[bank]}} & read_row[bank]);
       end
       released_before <= released;
+      written_before <= written;
       count <= count_next;
     end
   end
 
-  assign queue_full = count > COUNT_BITS'(DEPTH - 2 * LANES);
+  assign queue_full = count + COUNT_BITS'(written_before) > COUNT_BITS'(DEPTH - 2 * LANES);
 
   // group register, bank order, with the bank of its first entry; the gates open for
   // every valid head entry, so that they do not wait for the release decision
@@ -449,7 +527,7 @@ module candidate_queue #(
   );
 
   always_ff @(posedge busy_clock)
-    busy <= ~reset & (count_next != '0 | (|group_valid_next));
+    busy <= ~reset & (count_next != '0 | written_above[0] | (|group_valid_next));
 
   overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(|(entry_written & entry_valid)));
 

@@ -29,6 +29,10 @@ module csr_counters (
 
   localparam int COUNTERS = 10;
 
+  // a counter is cut above its low three bits into parts of at most eight bits
+  localparam int PARTS = 4;
+  localparam int PART_LOW [PARTS+1] = '{3, 11, 19, 27, 32};
+
   // commands from the register domain
   // a request lasts one csr_clk cycle, which is two core cycles, and only its first core cycle makes a pulse.
   // the last-value register has no reset and follows the request through both resets, so no reset makes a pulse.
@@ -85,24 +89,17 @@ module csr_counters (
   assign increment[8] = {3'b0, single_q[6]};
   assign increment[9] = {3'b0, single_q[7]};
 
-  // carry select in three parts, so that no carry runs the whole word in one cycle. the increments of
-  // the upper parts come from the registers alone, an increment of at most eight carries at most once
-  // out of the low three bits, and a register remembers that the middle part is all ones.
+  // carry select by parts, so that no carry runs far in one cycle. an increment of at most eight carries
+  // at most once out of the low three bits, each part below the top has a register that remembers that
+  // it is all ones, and a part counts on when the carry reaches it through those registers alone.
   for (genvar index = 0; index < COUNTERS; index++) begin : counter
-    logic        count_clock;
-    logic [31:0] count_q;
-    logic        middle_full_q;
-    logic [3:0]  low_sum;
-    logic [12:0] middle_plus;
-    logic [15:0] high_plus;
-    logic        middle_carry;
-    logic        high_carry;
+    logic             count_clock;
+    logic [2:0]       low_q;
+    logic [3:0]       low_sum;
+    logic [PARTS-1:0] carry;
 
-    assign low_sum = {1'b0, count_q[2:0]} + increment[index];
-    assign middle_plus = count_q[15:3] + 13'd1;
-    assign high_plus = count_q[31:16] + 16'd1;
-    assign middle_carry = low_sum[3];
-    assign high_carry = middle_carry & middle_full_q;
+    assign low_sum = {1'b0, low_q} + increment[index];
+    assign carry[0] = low_sum[3];
 
     clock_gate u_count_gate (
       .clk      (clk),
@@ -111,22 +108,39 @@ module csr_counters (
       .gated_clk(count_clock)
     );
 
-    always_ff @(posedge count_clock) begin
-      if (reset | count_clear) begin
-        count_q <= '0;
-        middle_full_q <= 1'b0;
-      end else begin
-        count_q[2:0] <= low_sum[2:0];
-        if (middle_carry) begin
-          count_q[15:3] <= middle_plus;
-          middle_full_q <= count_q[15:3] == 13'h1FFE;
+    always_ff @(posedge count_clock)
+      low_q <= reset | count_clear ? 3'd0 : low_sum[2:0];
+
+    assign counters[index*32 +: 3] = low_q;
+
+    for (genvar part = 0; part < PARTS; part++) begin : parts
+      localparam int LOW = PART_LOW[part];
+      localparam int WIDTH = PART_LOW[part+1] - PART_LOW[part];
+
+      logic [WIDTH-1:0] part_q;
+
+      always_ff @(posedge count_clock) begin
+        if (reset | count_clear)
+          part_q <= '0;
+        else if (carry[part])
+          part_q <= part_q + WIDTH'(1);
+      end
+
+      assign counters[index*32+LOW +: WIDTH] = part_q;
+
+      if (part < PARTS - 1) begin : carries
+        logic full_q;
+
+        always_ff @(posedge count_clock) begin
+          if (reset | count_clear)
+            full_q <= 1'b0;
+          else if (carry[part])
+            full_q <= part_q == {{(WIDTH-1){1'b1}}, 1'b0};
         end
-        if (high_carry)
-          count_q[31:16] <= high_plus;
+
+        assign carry[part+1] = carry[part] & full_q;
       end
     end
-
-    assign counters[index*32 +: 32] = count_q;
   end
 
   // sticky status, where a set wins over a clear in the same cycle

@@ -3,6 +3,7 @@ module csr_regs #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_early,
   input  logic         scan_en,
 
   input  logic [11:0]  awaddr,
@@ -53,11 +54,7 @@ module csr_regs #(
   logic       data_held_q;
   logic [3:0] write_select_q;
   logic [7:0] write_data_q;
-  logic       bvalid_q;
   logic       slverr_q;
-
-  assign awready = ~reset & ~address_held_q & ~bvalid_q;
-  assign wready = ~reset & ~data_held_q & ~bvalid_q;
 
   logic address_taken;
   logic data_taken;
@@ -109,32 +106,45 @@ module csr_regs #(
   assign ctrl_write = write_fire & write_select_q[0];
   assign ctrl_refused = core_in_reset & (write_data_q[0] | write_data_q[1]);
 
+  logic address_held_next;
+  logic data_held_next;
+  logic bvalid_next;
+
+  assign address_held_next = ~write_fire & (address_held_q | address_taken);
+  assign data_held_next = ~write_fire & (data_held_q | data_taken);
+  assign bvalid_next = write_fire | (bvalid & ~bready);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       address_held_q <= 1'b0;
       data_held_q <= 1'b0;
-      bvalid_q <= 1'b0;
       slverr_q <= 1'b0;
     end else begin
-      if (write_fire) begin
-        address_held_q <= 1'b0;
-        data_held_q <= 1'b0;
-      end else begin
-        if (address_taken)
-          address_held_q <= 1'b1;
-        if (data_taken)
-          data_held_q <= 1'b1;
-      end
-      if (write_fire) begin
-        bvalid_q <= 1'b1;
+      address_held_q <= address_held_next;
+      data_held_q <= data_held_next;
+      if (write_fire)
         slverr_q <= ctrl_write & ctrl_refused;
-      end else if (bready) begin
-        bvalid_q <= 1'b0;
-      end
     end
   end
 
-  assign bvalid = bvalid_q & ~reset;
+  // the port flops take the reset a cycle ahead, so that they are low exactly while it is high
+  always_ff @(posedge clk) begin
+    if (reset_early) begin
+      awready <= 1'b0;
+      wready <= 1'b0;
+    end else begin
+      awready <= reset | (~address_held_next & ~bvalid_next);
+      wready <= reset | (~data_held_next & ~bvalid_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | reset_early)
+      bvalid <= 1'b0;
+    else
+      bvalid <= bvalid_next;
+  end
+
   assign bresp = slverr_q ? SLVERR : OKAY;
 
   // commands to the core domain, held for one cycle of this clock
@@ -179,9 +189,6 @@ module csr_regs #(
   logic       read_held_q;
   logic [4:0] read_word_q;
   logic       read_listed_q;
-  logic       rvalid_q;
-
-  assign arready = ~reset & ~read_held_q & ~rvalid_q;
 
   logic read_taken;
   logic read_address_clock;
@@ -205,20 +212,31 @@ module csr_regs #(
 
   assign read_fire = read_held_q & ~write_fire;
 
+  logic read_held_next;
+  logic rvalid_next;
+
+  assign read_held_next = ~read_fire & (read_held_q | read_taken);
+  assign rvalid_next = read_fire | (rvalid & ~rready);
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       read_held_q <= 1'b0;
-      rvalid_q <= 1'b0;
-    end else begin
-      if (read_fire)
-        read_held_q <= 1'b0;
-      else if (read_taken)
-        read_held_q <= 1'b1;
-      if (read_fire)
-        rvalid_q <= 1'b1;
-      else if (rready)
-        rvalid_q <= 1'b0;
-    end
+    else
+      read_held_q <= read_held_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_early)
+      arready <= 1'b0;
+    else
+      arready <= reset | (~read_held_next & ~rvalid_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | reset_early)
+      rvalid <= 1'b0;
+    else
+      rvalid <= rvalid_next;
   end
 
   // read data
@@ -261,19 +279,14 @@ module csr_regs #(
   always_ff @(posedge read_data_clock)
     rdata <= reset ? 32'b0 : read_value;
 
-  assign rvalid = rvalid_q & ~reset;
   assign rresp = OKAY;
 
   // interrupt
-  logic irq_q;
-
   always_ff @(posedge clk) begin
-    if (reset)
-      irq_q <= 1'b0;
+    if (reset | reset_early)
+      irq <= 1'b0;
     else
-      irq_q <= |(status & irq_enable);
+      irq <= |(status & irq_enable);
   end
-
-  assign irq = irq_q & ~reset;
 
 endmodule

@@ -1,6 +1,7 @@
 module desc_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_early,
   input  logic         scan_en,
   input  logic [127:0] desc_tdata,
   input  logic [7:0]   desc_tuser,
@@ -9,6 +10,7 @@ module desc_ingress (
   input  logic         desc_tlast,
   input  logic [7:0]   restart_batch,
   input  logic         bist_hold,
+  input  logic         record_waiting,
   input  logic         bist_clear,
   output logic         write_valid,
   output logic         write_parity,
@@ -23,39 +25,44 @@ module desc_ingress (
   input  logic         batch_done_parity,
   output logic         desc_discard,
   output logic         early,
+  output logic [7:0]   port_next,
+  output logic         port_end,
+  output logic         port_in_batch,
   output logic         busy
 );
 
-  // beat as stored: {tuser, tlast, k, C, T'}
-  localparam int BEAT_BITS = 73;
+  // beat as stored: {tuser, tlast, k, C, T, k/2m}
+  localparam int BEAT_BITS = 89;
 
   logic                 accept;
   logic [BEAT_BITS-1:0] beat_in;
-  logic [15:0]          total;
-  logic [15:0]          degree_share;
-  logic [15:0]          stay_total;
 
   assign accept = desc_tvalid & desc_tready;
-  assign total = desc_tdata[79:64];
-  assign degree_share = desc_tdata[63:48];
-  assign stay_total = degree_share > total ? 16'd0 : total - degree_share;
-  assign beat_in = {desc_tuser, desc_tlast, desc_tdata[105:80], desc_tdata[127:106], stay_total};
+  assign beat_in = {desc_tuser, desc_tlast, desc_tdata[105:80], desc_tdata[127:106], desc_tdata[79:64], desc_tdata[63:48]};
 
-  // two-entry buffer with the ready from a flop; an entry loads on accept alone, so the
-  // table's write grant, which follows the gain-stage reads late in the cycle, reaches
-  // register inputs only and no clock gate.
+  // two-entry buffer with the ready from a flop
+  // the pins meet no logic: the free entry that the next beat would take loads in every cycle
+  // the port is ready, and held records whether a beat was taken.
   logic [1:0]                held;
   logic                      write_pointer;
   logic                      read_pointer;
   logic [1:0][BEAT_BITS-1:0] held_beat;
 
+  // the batch compare and T' = T - k/2m, floored at zero, are formed in each entry ahead of the
+  // head select, because read_pointer has many loads
+  logic [7:0]       expected;
+  logic [1:0]       entry_in_sequence;
+  logic [1:0][15:0] entry_stay_total;
+
   for (genvar entry = 0; entry < 2; entry++) begin : entries
     logic                 entry_clock;
     logic [BEAT_BITS-1:0] stored;
+    logic [15:0]          total;
+    logic [15:0]          degree_share;
 
     clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   ((accept & write_pointer == 1'(entry)) | reset),
+      .enable   ((desc_tready & write_pointer == 1'(entry)) | reset),
       .scan_en  (scan_en),
       .gated_clk(entry_clock)
     );
@@ -64,70 +71,111 @@ module desc_ingress (
       stored <= beat_in;
 
     assign held_beat[entry] = stored;
+    assign total = stored[31:16];
+    assign degree_share = stored[15:0];
+    assign entry_in_sequence[entry] = stored[88:81] == expected;
+    assign entry_stay_total[entry] = degree_share > total ? 16'd0 : total - degree_share;
   end
 
   // the beat at the head
-  logic                 head_valid;
-  logic [BEAT_BITS-1:0] head_beat;
-  logic [7:0]           head_user;
-  logic                 head_last;
+  logic        head_valid;
+  logic        head_last;
+  logic [47:0] head_vertex;
+  logic [15:0] stay_total;
 
   assign head_valid = held[read_pointer];
-  assign head_beat = held_beat[read_pointer];
-  assign head_user = head_beat[72:65];
-  assign head_last = head_beat[64];
+  assign head_last = held_beat[read_pointer][80];
+  assign head_vertex = held_beat[read_pointer][79:32];
+  assign stay_total = entry_stay_total[read_pointer];
 
-  // table write of the head beat
+  // the head moves into the write register when its buffer is open
   logic        expected_parity;
-  logic [7:0]  expected;
   logic        in_sequence;
   logic        buffer_open;
+  logic        request;
+  logic        issue;
   logic        write_go;
   logic        discard;
   logic        consume;
   logic [7:0]  batch_of_parity;
   logic [9:0]  slot_of_parity;
+  logic [9:0]  slot;
 
   assign expected_parity = expected[0];
-  assign in_sequence = head_user == expected;
+  assign in_sequence = entry_in_sequence[read_pointer];
   assign batch_of_parity = expected_parity ? table_batch[15:8] : table_batch[7:0];
   assign slot_of_parity = expected_parity ? table_count[20:11] : table_count[9:0];
   assign buffer_open = ~table_busy[expected_parity] | (batch_of_parity == expected & ~table_complete[expected_parity]);
 
-  assign write_valid = head_valid & in_sequence & buffer_open;
-  assign write_parity = expected_parity;
-  assign write_slot = slot_of_parity;
-  assign write_entry = head_beat[63:0];
-
+  assign request = head_valid & in_sequence & buffer_open;
+  assign issue = request & (~write_valid | write_ready);
   assign write_go = write_valid & write_ready;
   assign discard = head_valid & ~in_sequence;
-  assign consume = write_go | discard;
+  assign consume = issue | discard;
 
-  // the port's own count of batches, ahead of the buffer, decides where a batch ends, and
-  // bist_hold closes the port once it is between batches
-  logic [7:0] port_next;
+  // a beat still in the write register is counted in the status only once it is written
+  assign slot = slot_of_parity + 10'(write_valid & write_parity == expected_parity);
+
+  // write register
+  // the table's write grant follows the gain-stage reads late in the cycle, so it selects
+  // at the register inputs and the gate opens on the request alone
+  logic       write_clock;
+  logic       write_last;
+  logic [7:0] write_batch;
+
+  clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (request | reset),
+    .scan_en  (scan_en),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock)
+    if (issue) begin
+      write_parity <= expected_parity;
+      write_slot <= slot;
+      write_entry <= {head_vertex, stay_total};
+      write_last <= head_last;
+      write_batch <= expected;
+    end
+
+  // batch count at the port
+  // under bist_hold the port closes once it is between batches. a taken beat counts in the
+  // next cycle, from the entry it went to, so the port pauses for a cycle after each beat
+  // while bist_hold is high.
+  logic [7:0] arrived_user;
+  logic       arrived_last;
+  logic       arrived_match;
   logic       in_batch;
-  logic       port_match;
-  logic       in_batch_next;
-  logic [1:0] held_next;
 
-  assign port_match = accept & desc_tuser == port_next;
-  assign in_batch_next = port_match ? ~desc_tlast : in_batch;
+  assign arrived_user = held_beat[~write_pointer][88:81];
+  assign arrived_last = held_beat[~write_pointer][80];
+  assign arrived_match = early & arrived_user == port_next;
+  assign port_end = arrived_match & arrived_last;
+  assign port_in_batch = arrived_match ? ~arrived_last : in_batch;
+
+  // control
+  logic [1:0] held_next;
+  logic       write_valid_next;
+  logic       ready_next;
 
   for (genvar entry = 0; entry < 2; entry++) begin : helds
     assign held_next[entry] = (held[entry] & ~(consume & read_pointer == 1'(entry)))
                             | (accept & write_pointer == 1'(entry));
   end
 
+  assign write_valid_next = issue | (write_valid & ~write_ready);
+  assign ready_next = ~(&held_next) & ~(bist_hold & accept) & ~(bist_hold & ~record_waiting & ~port_in_batch);
+
   logic control_clock;
-  logic ready_q;
   logic control_active;
 
-  assign control_active = desc_tvalid | (|held) | ~ready_q | bist_hold | bist_clear | early | desc_discard;
+  assign control_active = desc_tvalid | (|held) | ~desc_tready | write_valid | bist_hold | bist_clear | early
+                        | desc_discard;
 
   clock_gate u_control_gate (
     .clk      (clk),
-    .enable   (control_active | reset),
+    .enable   (control_active | reset | reset_early),
     .scan_en  (scan_en),
     .gated_clk(control_clock)
   );
@@ -137,18 +185,23 @@ module desc_ingress (
       held <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      ready_q <= 1'b1;
+      write_valid <= 1'b0;
       early <= 1'b0;
       desc_discard <= 1'b0;
     end else begin
       held <= held_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ consume;
-      ready_q <= ~(&held_next) & ~(bist_hold & ~in_batch_next);
+      write_valid <= write_valid_next;
       early <= accept;
       desc_discard <= discard;
     end
   end
+
+  // the port's ready is a flop of its own, low while the reset is; it takes the reset a cycle
+  // ahead, so the first beat after the reset is taken
+  always_ff @(posedge control_clock)
+    desc_tready <= ~reset_early & (reset | ready_next);
 
   // a memory BIST run ends like a reset, with the restart batch expected
   always_ff @(posedge control_clock) begin
@@ -157,16 +210,14 @@ module desc_ingress (
       expected <= restart_batch;
       port_next <= restart_batch;
     end else begin
-      in_batch <= in_batch_next;
-      expected <= expected + 8'(write_go & head_last);
-      port_next <= port_next + 8'(port_match & desc_tlast);
+      in_batch <= port_in_batch;
+      expected <= expected + 8'(issue & head_last);
+      port_next <= port_next + 8'(port_end);
     end
   end
 
-  // the ready flop stays high through the reset, so the first beat after it is taken
-  assign desc_tready = ready_q & ~reset;
-
-  // table status per buffer; the gate opens on a write request, the grant picks the update
+  // table status per buffer; the gate opens while the write register holds a beat of the
+  // buffer, the grant picks the update
   for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
     logic        requested;
     logic        written;
@@ -177,8 +228,8 @@ module desc_ingress (
     logic        complete_here;
     logic [7:0]  batch_here;
 
-    assign requested = write_valid & expected_parity == 1'(buffer);
-    assign written = write_go & expected_parity == 1'(buffer);
+    assign requested = write_valid & write_parity == 1'(buffer);
+    assign written = write_go & write_parity == 1'(buffer);
     assign freed = bist_clear | (batch_done & batch_done_parity == 1'(buffer));
 
     clock_gate u_status_gate (
@@ -196,13 +247,13 @@ module desc_ingress (
       end else if (written) begin
         busy_here <= 1'b1;
         count_here <= count_here + 11'd1;
-        complete_here <= head_last;
+        complete_here <= write_last;
       end
     end
 
     always_ff @(posedge status_clock)
       if (written)
-        batch_here <= expected;
+        batch_here <= write_batch;
 
     assign table_busy[buffer] = busy_here;
     assign table_count[buffer*11 +: 11] = count_here;
@@ -215,12 +266,12 @@ module desc_ingress (
 
   clock_gate u_busy_gate (
     .clk      (clk),
-    .enable   ((|held) | accept | busy | reset),
+    .enable   ((|held) | accept | write_valid | busy | reset),
     .scan_en  (scan_en),
     .gated_clk(busy_clock)
   );
 
   always_ff @(posedge busy_clock)
-    busy <= ~reset & (|held_next);
+    busy <= ~reset & ((|held_next) | write_valid_next);
 
 endmodule

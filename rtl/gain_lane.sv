@@ -80,6 +80,7 @@ module gain_lane (
   logic        product_valid;
   logic [77:0] product_candidate;
   logic [63:0] product_table;
+  logic [25:0] stay_degree;
   logic        product_clock;
 
   clock_gate u_product_gate (
@@ -89,9 +90,12 @@ module gain_lane (
     .gated_clk(product_clock)
   );
 
+  // k is held twice, once for each pair of products, because every bit of it reaches dozens of
+  // partial products
   always_ff @(posedge product_clock) begin
     product_candidate <= read_candidate;
     product_table <= table_entry;
+    stay_degree <= table_entry[63:38];
   end
 
   logic [25:0] degree;
@@ -110,20 +114,27 @@ module gain_lane (
   assign total = product_candidate[17:2];
   assign own = ~product_candidate[77] & community == own_community;
 
-  // products, of which only the part above 2^16 is kept
-  logic [25:0] penalty_product;
-  logic [25:0] stay_product;
+  // products on the high and the low byte of each total, summed in the next stage; the low one
+  // loses its low byte here, which no bit above 2^16 depends on
+  logic [33:0] penalty_high_product;
+  logic [25:0] penalty_low_product;
+  logic [33:0] stay_high_product;
+  logic [25:0] stay_low_product;
 
-  assign penalty_product = 26'((42'(degree) * 42'(total)) >> 16);
-  assign stay_product = 26'((42'(degree) * 42'(stay_total)) >> 16);
+  assign penalty_high_product = 34'(degree) * 34'(total[15:8]);
+  assign penalty_low_product = 26'((34'(degree) * 34'(total[7:0])) >> 8);
+  assign stay_high_product = 34'(stay_degree) * 34'(stay_total[15:8]);
+  assign stay_low_product = 26'((34'(stay_degree) * 34'(stay_total[7:0])) >> 8);
 
   // penalty stage
   logic        penalty_valid;
   logic [35:0] penalty_fields;
   logic [25:0] penalty_weight;
   logic        penalty_own;
-  logic [25:0] penalty;
-  logic [25:0] stay_penalty;
+  logic [33:0] penalty_high;
+  logic [25:0] penalty_low;
+  logic [33:0] stay_high;
+  logic [25:0] stay_low;
   logic        penalty_clock;
 
   clock_gate u_penalty_gate (
@@ -138,9 +149,21 @@ module gain_lane (
     penalty_fields <= {product_candidate[77:44], product_candidate[1:0]};
     penalty_weight <= weight;
     penalty_own <= own;
-    penalty <= penalty_product;
-    stay_penalty <= stay_product;
+    penalty_high <= penalty_high_product;
+    penalty_low <= penalty_low_product;
+    stay_high <= stay_high_product;
+    stay_low <= stay_low_product;
   end
+
+  // w - floor((high + low) / 2^8) is formed as floor((2^8 w + 2^8 - 1 - high - low) / 2^8), so
+  // that the three terms meet in one adder
+  logic [34:0] gain_sum;
+  logic [34:0] stay_sum;
+  logic [25:0] own_weight;
+
+  assign own_weight = penalty_own ? penalty_weight : 26'd0;
+  assign gain_sum = {1'b0, penalty_weight, 8'hff} - {1'b0, penalty_high} - {9'd0, penalty_low};
+  assign stay_sum = {1'b0, own_weight, 8'hff} - {1'b0, stay_high} - {9'd0, stay_low};
 
   // gain stage, the outputs
   logic out_clock;
@@ -160,8 +183,8 @@ module gain_lane (
     out_vertex_last <= penalty_fields[1];
     out_drain <= penalty_fields[0];
     out_own <= penalty_own;
-    out_gain <= {1'b0, penalty_weight} - {1'b0, penalty};
-    out_stay <= {1'b0, penalty_own ? penalty_weight : 26'd0} - {1'b0, stay_penalty};
+    out_gain <= 27'(gain_sum >> 8);
+    out_stay <= 27'(stay_sum >> 8);
   end
 
   // stage valids

@@ -4,6 +4,7 @@ module mbist_ctrl #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    reset_early,
   input  logic                    scan_en,
 
   input  logic                    mbist_start,
@@ -56,16 +57,14 @@ module mbist_ctrl #(
   logic       waiting_q;
   logic       running_q;
   logic       enable_q;
-  logic [1:0] drain_q;
-  logic       done_q;
-  logic       fail_q;
+  logic [2:0] drain_q;
 
   logic run_start;
   logic last_operation;
   logic finish;
 
   assign run_start = waiting_q & block_idle;
-  assign finish = drain_q == 2'd1;
+  assign finish = drain_q == 3'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -73,13 +72,9 @@ module mbist_ctrl #(
       running_q <= 1'b0;
       enable_q <= 1'b0;
       drain_q <= '0;
-      done_q <= 1'b0;
-      fail_q <= 1'b0;
     end else begin
       if (request & ~waiting_q & ~enable_q) begin
         waiting_q <= 1'b1;
-        done_q <= 1'b0;
-        fail_q <= 1'b0;
       end else if (run_start) begin
         waiting_q <= 1'b0;
       end
@@ -91,17 +86,28 @@ module mbist_ctrl #(
         running_q <= 1'b0;
       end
 
-      // last read, its compare and the registered mismatch
+      // last read, the wrapper's register of the controls, the compare and the registered mismatch
       if (running_q & last_operation)
-        drain_q <= 2'd3;
-      else if (drain_q != 2'd0)
-        drain_q <= drain_q - 2'd1;
+        drain_q <= 3'd4;
+      else if (drain_q != 3'd0)
+        drain_q <= drain_q - 3'd1;
 
-      if (finish) begin
+      if (finish)
         enable_q <= 1'b0;
-        done_q <= 1'b1;
-        fail_q <= |fail_flags;
-      end
+    end
+  end
+
+  // port flops, which take the reset a cycle early, so that they are low from its first cycle
+  always_ff @(posedge clk) begin
+    if (reset | reset_early) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else if (request & ~waiting_q & ~enable_q) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else if (finish) begin
+      mbist_done <= 1'b1;
+      mbist_fail <= |fail_flags;
     end
   end
 
@@ -109,8 +115,6 @@ module mbist_ctrl #(
   assign bist_enable = enable_q;
   assign bist_end = finish;
   assign bist_clear = finish;
-  assign mbist_done = done_q & ~reset;
-  assign mbist_fail = fail_q & ~reset;
 
   // sequencer
   logic [2:0] element_q;

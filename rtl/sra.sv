@@ -56,11 +56,22 @@ module sra (
 
   // core clock and reset
   logic core_reset;
+  logic core_reset_early;
 
   reset_pipe u_core_reset (
     .clk       (clk),
     .reset_n_in(rst_n),
     .reset     (core_reset)
+  );
+
+  // the reset a cycle ahead, for the flops that drive output ports, so that a port is low exactly
+  // while core_reset is high and no logic stands behind the flop
+  reset_pipe #(
+    .STAGES(2)
+  ) u_core_reset_early (
+    .clk       (clk),
+    .reset_n_in(rst_n),
+    .reset     (core_reset_early)
   );
 
   // register clock
@@ -85,6 +96,17 @@ module sra (
     .reset     (csr_reset)
   );
 
+  // register reset a cycle ahead, for the port flops
+  logic csr_reset_early;
+
+  reset_pipe #(
+    .STAGES(2)
+  ) u_csr_reset_early (
+    .clk       (csr_clk),
+    .reset_n_in(csr_rst_n),
+    .reset     (csr_reset_early)
+  );
+
   // chains are stitched after placement
   assign scan_out = '0;
 
@@ -94,7 +116,7 @@ module sra (
   logic                   bist_clear;
   logic                   stall_q;
 
-  logic                   descriptor_hold;
+  logic                   record_waiting;
 
   logic                   beat_valid;
   logic [511:0]           beat_records;
@@ -121,6 +143,9 @@ module sra (
   logic                   batch_done_parity;
   logic                   descriptor_discard_event;
   logic                   descriptor_early;
+  logic [7:0]             descriptor_next;
+  logic                   descriptor_end;
+  logic                   descriptor_in_batch;
   logic                   descriptor_busy;
 
   logic                   chunk_valid;
@@ -299,6 +324,7 @@ module sra (
     .rec_tlast     (rec_tlast),
     .restart_batch (restart_batch),
     .bist_hold     (bist_hold),
+    .bist_clear    (bist_clear),
     .table_batch   (table_batch),
     .table_busy    (table_busy),
     .table_count   (table_count),
@@ -319,6 +345,7 @@ module sra (
   desc_ingress u_desc_ingress (
     .clk              (clk),
     .reset            (core_reset),
+    .reset_early      (core_reset_early),
     .scan_en          (scan_en),
     .desc_tdata       (desc_tdata),
     .desc_tuser       (desc_tuser),
@@ -326,7 +353,8 @@ module sra (
     .desc_tready      (desc_tready),
     .desc_tlast       (desc_tlast),
     .restart_batch    (restart_batch),
-    .bist_hold        (descriptor_hold),
+    .bist_hold        (bist_hold),
+    .record_waiting   (record_waiting),
     .bist_clear       (bist_clear),
     .write_valid      (write_valid),
     .write_parity     (write_parity),
@@ -341,6 +369,9 @@ module sra (
     .batch_done_parity(batch_done_parity),
     .desc_discard     (descriptor_discard_event),
     .early            (descriptor_early),
+    .port_next        (descriptor_next),
+    .port_end         (descriptor_end),
+    .port_in_batch    (descriptor_in_batch),
     .busy             (descriptor_busy)
   );
 
@@ -561,71 +592,54 @@ module sra (
 
   // ingress closing for the memory BIST
   // each port closes at the end of its batch, but the descriptor port stays open while the record port
-  // has begun a batch whose descriptors are still to come, which would otherwise never close. both ports'
-  // batch numbers are tracked here at the pins, ahead of the ingress skid registers, because a batch end
-  // in the current cycle must already decide the next closing. a beat counts when its tuser is the port's
-  // next batch, as the ingress units count it, and the run's end restarts both numbers as the units do.
+  // has begun a batch whose descriptors are still to come, which would otherwise never close. the record
+  // port's batch numbers are tracked here at the pins, ahead of the ingress skid registers, and the
+  // descriptor ingress reports its own. a beat counts when its tuser is the port's next batch, as the
+  // ingress units count it, and the run's end restarts both numbers as the units do.
   logic [7:0] record_next_q;
   logic       record_in_batch_q;
-  logic [7:0] descriptor_next_q;
-  logic       descriptor_in_batch_q;
 
   logic record_push;
   logic record_match;
   logic record_end;
-  logic descriptor_push;
-  logic descriptor_match;
-  logic descriptor_end;
 
   assign record_push = rec_tvalid & rec_tready;
   assign record_match = rec_tuser == record_next_q;
   assign record_end = record_push & record_match & rec_tlast;
-  assign descriptor_push = desc_tvalid & desc_tready;
-  assign descriptor_match = desc_tuser == descriptor_next_q;
-  assign descriptor_end = descriptor_push & descriptor_match & desc_tlast;
 
   // the increments come from the registers alone, so the pins only select
   logic [7:0] record_next_plus;
   logic [7:0] descriptor_next_plus;
 
   assign record_next_plus = record_next_q + 8'd1;
-  assign descriptor_next_plus = descriptor_next_q + 8'd1;
+  assign descriptor_next_plus = descriptor_next + 8'd1;
 
   always_ff @(posedge clk) begin
     if (core_reset | bist_clear) begin
       record_next_q <= restart_batch;
       record_in_batch_q <= 1'b0;
-      descriptor_next_q <= restart_batch;
-      descriptor_in_batch_q <= 1'b0;
     end else begin
       if (record_end)
         record_next_q <= record_next_plus;
       if (record_push & record_match)
         record_in_batch_q <= ~rec_tlast;
-      if (descriptor_end)
-        descriptor_next_q <= descriptor_next_plus;
-      if (descriptor_push & descriptor_match)
-        descriptor_in_batch_q <= ~desc_tlast;
     end
   end
 
-  // the compares use registered numbers only, and this cycle's descriptor batch end picks one late
+  // the compares use registered numbers only, and the descriptor port's batch end picks one late
   logic descriptor_at_record;
   logic descriptor_behind_record;
   logic descriptor_at_expected;
   logic descriptor_behind_expected;
-  logic record_waiting;
 
-  assign descriptor_at_record = descriptor_next_q == record_next_q;
+  assign descriptor_at_record = descriptor_next == record_next_q;
   assign descriptor_behind_record = descriptor_next_plus == record_next_q;
-  assign descriptor_at_expected = descriptor_next_q == record_expected;
+  assign descriptor_at_expected = descriptor_next == record_expected;
   assign descriptor_behind_expected = descriptor_next_plus == record_expected;
 
   assign record_waiting = (record_in_batch_q & (descriptor_end ? descriptor_behind_record : descriptor_at_record))
                         | ((record_expected != record_next_q)
                            & (descriptor_end ? descriptor_behind_expected : descriptor_at_expected));
-
-  assign descriptor_hold = bist_hold & ~record_waiting;
 
   // idle for the memory BIST
   // a buffer may still hold a batch that only the descriptor port has begun, which the run discards.
@@ -641,7 +655,7 @@ module sra (
                                                                                                 : record_next_plus));
   end
 
-  assign block_idle = ~rec_tready & ~desc_tready & ~record_open & ~record_in_batch_q & ~descriptor_in_batch_q
+  assign block_idle = ~rec_tready & ~desc_tready & ~record_open & ~record_in_batch_q & ~descriptor_in_batch
                     & (record_expected == record_next_q) & ~(|outstanding) & ~descriptor_busy & ~table_write_busy
                     & ~builder_busy & ~sorter_occupied & ~reducer_occupied & ~spill_active & ~queue_busy
                     & ~(|lane_busy) & ~best_busy & ~packer_busy;
@@ -652,6 +666,7 @@ module sra (
   mbist_ctrl u_mbist_ctrl (
     .clk               (clk),
     .reset             (core_reset),
+    .reset_early       (core_reset_early),
     .scan_en           (scan_en),
     .mbist_start       (mbist_start),
     .bist_start        (bist_start),
@@ -707,6 +722,7 @@ module sra (
   ) u_csr_regs (
     .clk                 (csr_clk),
     .reset               (csr_reset),
+    .reset_early         (csr_reset_early),
     .scan_en             (scan_en),
     .awaddr              (csr_awaddr),
     .awvalid             (csr_awvalid),

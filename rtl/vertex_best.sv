@@ -48,17 +48,22 @@ module vertex_best (
     return late * (late - 1) / 2 + early;
   endfunction
 
-  // {moved, overflow, community, gain} from the best candidate and g(best) - s
-  function automatic logic [45:0] outcome(input logic best, input logic [21:0] community, input logic [27:0] margin);
-    logic moved;
-    logic [21:0] gain;
-    moved = best & ~margin[27] & (|margin[26:0]);
-    gain = |margin[26:22] ? 22'h3f_ffff : margin[21:0];
-    return {moved, 1'b0, moved ? community : 22'd0, moved ? gain : 22'd0};
+  // {moved, overflow, community, gain} from the best candidate, g(best), s and whether g(best) > s,
+  // which a compare beside the difference decides
+  function automatic logic [45:0] outcome(input logic best, input logic [21:0] community, input logic [26:0] gain,
+                                          input logic [26:0] stay, input logic above);
+    logic        moved;
+    logic [26:0] margin;
+    logic [21:0] capped;
+    moved = best & above;
+    margin = gain - stay;
+    capped = |margin[26:22] ? 22'h3f_ffff : margin[21:0];
+    return {moved, 1'b0, moved ? community : 22'd0, moved ? capped : 22'd0};
   endfunction
 
-  function automatic logic [27:0] difference(input logic [26:0] gain, input logic [26:0] stay);
-    return {gain[26], gain} - {stay[26], stay};
+  // a signed term with its sign bit inverted, which orders as unsigned
+  function automatic logic [26:0] ordered(input logic [26:0] term);
+    return {~term[26], term[25:0]};
   endfunction
 
   function automatic logic [10:0] count_of(input logic [21:0] counts, input logic parity);
@@ -117,7 +122,13 @@ module vertex_best (
 
   for (genvar late_lane = 1; late_lane < 8; late_lane++) begin : rows
     for (genvar early_lane = 0; early_lane < late_lane; early_lane++) begin : pairs
-      assign larger[pair(early_lane, late_lane)] = lane_key[late_lane] > lane_key[early_lane];
+      key_compare #(
+        .WIDTH(49)
+      ) u_compare (
+        .left (lane_key[early_lane]),
+        .right(lane_key[late_lane]),
+        .less (larger[pair(early_lane, late_lane)])
+      );
     end
   end
 
@@ -243,6 +254,20 @@ module vertex_best (
       first_run = first_run | ({$bits(run_t){first_end[lane]}} & lane_run[lane]);
   end
 
+  // one past the slot of the last fresh result, or the slot of a last piece, where the in-order
+  // results of the group stop
+  logic [10:0] result_limit;
+  logic [10:0] group_stop;
+
+  always_comb begin
+    result_limit = '0;
+    for (int lane = 0; lane < 8; lane++)
+      if (compare_fresh_end[lane])
+        result_limit = {1'b0, compare_slot[lane*10 +: 10]} + 11'd1;
+  end
+
+  assign group_stop = compare_info[3] ? {1'b0, compare_marker_slot} : result_limit;
+
   // merge stage
   logic        merge_valid;
   run_t [7:0]  merge_run;
@@ -252,6 +277,7 @@ module vertex_best (
   logic [7:0]  merge_fresh_end;
   logic [79:0] merge_slot;
   logic [9:0]  merge_marker_slot;
+  logic [10:0] merge_limit;
   logic [5:0]  merge_info;
   logic        merge_clock;
 
@@ -270,21 +296,42 @@ module vertex_best (
     merge_fresh_end <= compare_fresh_end;
     merge_slot <= compare_slot;
     merge_marker_slot <= compare_marker_slot;
+    merge_limit <= group_stop;
     merge_info <= compare_info;
   end
 
   // the vertex in progress and the spilled vertex being drained each carry a run
+  // both carried keys are compared, so that the kind of the group only picks a result
   logic merge_drain;
   run_t open_run;
   run_t drain_run;
   run_t carried;
   run_t joined;
+  logic first_above_open;
+  logic first_above_drain;
   logic first_wins;
   logic first_stay;
 
   assign merge_drain = merge_info[5];
   assign carried = merge_drain ? drain_run : open_run;
-  assign first_wins = merge_first.best & (~carried.best | merge_first.key > carried.key);
+
+  key_compare #(
+    .WIDTH(49)
+  ) u_open_compare (
+    .left (open_run.key),
+    .right(merge_first.key),
+    .less (first_above_open)
+  );
+
+  key_compare #(
+    .WIDTH(49)
+  ) u_drain_compare (
+    .left (drain_run.key),
+    .right(merge_first.key),
+    .less (first_above_drain)
+  );
+
+  assign first_wins = merge_first.best & (~carried.best | (merge_drain ? first_above_drain : first_above_open));
   assign first_stay = merge_first.own | ~carried.seen;
 
   assign joined.best = merge_first.best | carried.best;
@@ -293,17 +340,34 @@ module vertex_best (
   assign joined.key = first_wins ? merge_first.key : carried.key;
   assign joined.stay = first_stay ? merge_first.stay : carried.stay;
 
-  // the four margins are formed beside the compare
-  logic [27:0] joined_margin;
+  // the outcome of either winner is formed beside the compare, which only picks one
+  logic        first_moves;
+  logic        carried_moves;
+  logic [45:0] first_outcome;
+  logic [45:0] carried_outcome;
+  logic [45:0] joined_outcome;
 
-  always_comb begin
-    case ({first_wins, first_stay})
-      2'b00: joined_margin = difference(gain_of(carried.key[48:22]), carried.stay);
-      2'b01: joined_margin = difference(gain_of(carried.key[48:22]), merge_first.stay);
-      2'b10: joined_margin = difference(gain_of(merge_first.key[48:22]), carried.stay);
-      default: joined_margin = difference(gain_of(merge_first.key[48:22]), merge_first.stay);
-    endcase
-  end
+  key_compare #(
+    .WIDTH(27)
+  ) u_first_move (
+    .left (ordered(joined.stay)),
+    .right(merge_first.key[48:22]),
+    .less (first_moves)
+  );
+
+  key_compare #(
+    .WIDTH(27)
+  ) u_carried_move (
+    .left (ordered(joined.stay)),
+    .right(carried.key[48:22]),
+    .less (carried_moves)
+  );
+
+  assign first_outcome = outcome(joined.best, ~merge_first.key[21:0], gain_of(merge_first.key[48:22]), joined.stay,
+                                 first_moves);
+  assign carried_outcome = outcome(joined.best, ~carried.key[21:0], gain_of(carried.key[48:22]), joined.stay,
+                                   carried_moves);
+  assign joined_outcome = first_wins ? first_outcome : carried_outcome;
 
   run_t carry_next;
 
@@ -332,26 +396,24 @@ module vertex_best (
   logic [7:0][45:0] lane_outcome;
 
   for (genvar lane = 0; lane < 8; lane++) begin : outcomes
-    logic [27:0] margin;
+    logic moves;
 
-    assign margin = difference(gain_of(merge_run[lane].key[48:22]), merge_run[lane].stay);
-    assign lane_outcome[lane] = merge_first_end[lane] ? outcome(joined.best, ~joined.key[21:0], joined_margin)
-                                                      : outcome(merge_run[lane].best, ~merge_run[lane].key[21:0], margin);
-  end
+    key_compare #(
+      .WIDTH(27)
+    ) u_move (
+      .left (ordered(merge_run[lane].stay)),
+      .right(merge_run[lane].key[48:22]),
+      .less (moves)
+    );
 
-  // one past the slot of the last fresh result
-  logic [10:0] result_limit;
-
-  always_comb begin
-    result_limit = '0;
-    for (int lane = 0; lane < 8; lane++)
-      if (merge_fresh_end[lane])
-        result_limit = {1'b0, merge_slot[lane*10 +: 10]} + 11'd1;
+    assign lane_outcome[lane] = merge_first_end[lane] ? joined_outcome
+                                                      : outcome(merge_run[lane].best, ~merge_run[lane].key[21:0],
+                                                                gain_of(merge_run[lane].key[48:22]), merge_run[lane].stay, moves);
   end
 
   logic [45:0] spill_outcome;
 
-  assign spill_outcome = merge_info[0] ? {2'b01, 44'd0} : outcome(joined.best, ~joined.key[21:0], joined_margin);
+  assign spill_outcome = merge_info[0] ? {2'b01, 44'd0} : joined_outcome;
 
   // emission group
   logic             group_valid;
@@ -383,7 +445,7 @@ module vertex_best (
     group_end <= merge_info[2];
     group_spill <= merge_info[5] & merge_info[1];
     group_marker_slot <= merge_marker_slot;
-    group_limit <= merge_info[3] ? {1'b0, merge_marker_slot} : result_limit;
+    group_limit <= merge_limit;
     group_result <= merge_info[5] ? 8'd0 : merge_fresh_end;
     group_slot <= merge_slot;
     group_outcome <= lane_outcome;
@@ -529,7 +591,7 @@ module vertex_best (
   logic        known_next;
   logic        ready_next;
 
-  assign limit_next = advance ? (merge_info[3] ? {1'b0, merge_marker_slot} : result_limit) : group_limit;
+  assign limit_next = advance ? merge_limit : group_limit;
   assign fresh_count = ~result_ready ? 3'd0 : group_fits ? group_remaining : 3'd4;
   assign start_next = fresh_run ? next_slot + 11'(fresh_count) : next_slot;
   assign remaining_next = limit_next > start_next ? limit_next - start_next : 11'd0;

@@ -40,6 +40,7 @@ module vertex_table (
 
       sram_128x64 u_sram (
         .clk               (clk),
+        .reset             (reset),
         .scan_en           (scan_en),
         .access            (read_here | write_here),
         .write             (~read_here),

@@ -307,7 +307,8 @@ Where two requests meet on one resource, the outcome is as below.
      - the counter reads zero after the clear, and the event is lost.
    * - memory BIST
      - ``BIST_START`` or ``mbist_start`` while traffic flows
-     - from the request on, each stream input closes at the end of its current batch. The run starts
+     - from the request on, each stream input closes at the end of its current batch, and the
+       descriptor input takes at most one beat in two while it waits for that end. The run starts
        once both inputs are closed and no result is outstanding. It destroys the table contents, so
        afterwards both buffers are free and both expected batch numbers are ``RESTART_BATCH``, as after
        a core reset. A core reset cancels a pending request.

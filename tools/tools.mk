@@ -7,6 +7,12 @@ PNR := $(PNR_EXE) -exit
 SIM := poppy sim
 EQ := eqcheck
 
+# clock tree: laypnr's own bound on skew, the tree's and a reserve for routing
+PNR_CTS_ARGS := -max_skew 40
+
+# repair after detailed routing, a hook of the route stage
+PNR_ROUTE_REPAIR := $(abspath tools/route_repair.tcl)
+
 # synthesis
 SYNTH_NETLIST := build/synth/sra.v
 

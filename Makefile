@@ -29,11 +29,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' \
+	PNR_CTS_ARGS='$(PNR_CTS_ARGS)' \
+	PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR)
 
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/outline.py flow/outline.tcl \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOW)/floorplan.sum flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
+CTS_INPUTS := $(FLOW)/place.sum flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_repair.tcl \
+	flow/stage_report.tcl
+ROUTE_INPUTS := $(FLOW)/cts.sum flow/route_prepare.tcl flow/route_check.tcl $(PNR_ROUTE_REPAIR)
+FINAL_INPUTS := $(FLOW)/route.sum flow/final_prepare.tcl flow/final_report.tcl
 
 .PHONY: all synth floorplan place cts route final check check-test picture power-sources clean FORCE
 all: check picture power-sources
@@ -45,11 +51,15 @@ $(FLOW)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: tools/tools.mk is missing"; exit 1; }
 	@for file in $(filter-out FORCE,$^); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(PNR_EXE) $(UTILIZATION) $(DONT_USE)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(strip $(PNR_EXE) $(UTILIZATION) $(DONT_USE) $(SUM_EXTRA))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/floorplan.sum: $(FLOORPLAN_INPUTS)
 $(FLOW)/place.sum: $(PLACE_INPUTS)
+$(FLOW)/cts.sum: $(CTS_INPUTS)
+$(FLOW)/cts.sum: private SUM_EXTRA = $(PNR_CTS_ARGS)
+$(FLOW)/route.sum: $(ROUTE_INPUTS)
+$(FLOW)/final.sum: $(FINAL_INPUTS)
 
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -71,9 +81,28 @@ $(RESULTS)/3_place.def: $(FLOW)/place.sum $(RESULTS)/2_floorplan.def
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing CORNERS=slow \
 		SDC_FILE=$(abspath $(SDC))
 
-cts route final:
-	@echo "$@: this stage is not written yet; the flow ends at placement"
-	@exit 1
+cts: $(RESULTS)/4_cts.def
+route: $(RESULTS)/5_route.def
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.def: $(FLOW)/cts.sum $(RESULTS)/3_place.def
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+	ODB_FILE=$(RESULTS)/4_cts.odb DEF_FILE=$@ $(PNR) -threads $(THREADS) flow/write_def.tcl
+
+# global and detailed routing, each saved with its DEF
+$(RESULTS)/5_route.def: $(FLOW)/route.sum $(RESULTS)/4_cts.def
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(ORFS) do-5_1_grt
+	ODB_FILE=$(RESULTS)/5_1_grt.odb DEF_FILE=$(RESULTS)/5_1_grt.def $(PNR) -threads $(THREADS) flow/write_def.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$@ $(PNR) -threads $(THREADS) flow/write_def.tcl
+
+# the final report writes 6_final.odb and its DEF, and the GDS is merged from that DEF
+$(RESULTS)/6_final.gds: $(FLOW)/final.sum $(RESULTS)/5_route.def
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 CHECK_LEFS = $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef

@@ -40,3 +40,26 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# no double spacing on the tree: it crowded the inner corner of the L past capacity
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none $(PNR_CTS_ARGS)
+export HOLD_SLACK_MARGIN = 10
+# the hooks of later stages see neither SDC_FILE nor HOLD_SLACK_MARGIN
+export SRA_SDC_FILE = $(SDC_FILE)
+export SRA_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_check.tcl
+# Timing is repaired after detailed routing, on extracted parasitics, and not on the global routes:
+# the repairs there left gcell edges over capacity.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTE_REPAIR)
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 # Pins are placed one by one on routing tracks, because place_pins cannot hold a group to an
-# inner edge of the notch. The shapes lie inside the die with one side on its edge.
-proc sra_place_row { names layer_name edge fixed from to } {
+# inner edge of the notch. The shapes lie inside the die with one side on its edge, or set back
+# from it by setback um.
+proc sra_place_row { names layer_name edge fixed from to { setback 0.0 } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -26,11 +27,12 @@ proc sra_place_row { names layer_name edge fixed from to } {
     }
     set last $track
     set along [expr { [lindex $grid $track] / double($dbu) }]
+    set inset [expr { $depth / 2 + $setback }]
     switch $edge {
-      south { set location [list $along [expr { $fixed + $depth / 2 }]] }
-      north { set location [list $along [expr { $fixed - $depth / 2 }]] }
-      west { set location [list [expr { $fixed + $depth / 2 }] $along] }
-      east { set location [list [expr { $fixed - $depth / 2 }] $along] }
+      south { set location [list $along [expr { $fixed + $inset }]] }
+      north { set location [list $along [expr { $fixed - $inset }]] }
+      west { set location [list [expr { $fixed + $inset }] $along] }
+      east { set location [list [expr { $fixed - $inset }] $along] }
     }
     if { $edge in {south north} } {
       set size [list $width $depth]
@@ -57,6 +59,10 @@ set outline [sra_outline]
 dict with outline {}
 set clearance [expr { 2 * $margin }]
 
+# The router takes the notch for an obstruction and flags a short and an end-of-line fault at
+# every pin drawn on a notch edge. Pins set back 0.1 um routed clean.
+set notch_setback 0.1
+
 # records, on the notch's horizontal inner edge: handshake at the inner corner, then lane by lane
 set records [concat [sra_bus rec_tvalid] [sra_bus rec_tready] [sra_bus rec_tlast] [sra_bus rec_tuser*]]
 set lane_bits [expr { [llength [sra_bus rec_tdata*]] / 8 }]
@@ -69,12 +75,14 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
     lappend records "rec_tkeep\[[expr { $lane * $keep_bits + $bit }]\]"
   }
 }
-sra_place_row $records M5 north $notch_y [expr { $notch_x + $clearance }] [expr { $width - $clearance }]
+sra_place_row $records M5 north $notch_y [expr { $notch_x + $clearance }] [expr { $width - $clearance }] \
+  $notch_setback
 
 # descriptors, on the notch's vertical inner edge: handshake nearest the inner corner
 set descriptors [concat [sra_bus desc_tvalid] [sra_bus desc_tready] [sra_bus desc_tlast] \
   [sra_bus desc_tuser*] [sra_bus desc_tdata*]]
-sra_place_row $descriptors M4 east $notch_x [expr { $notch_y + $clearance }] [expr { $height - $clearance }]
+sra_place_row $descriptors M4 east $notch_x [expr { $notch_y + $clearance }] [expr { $height - $clearance }] \
+  $notch_setback
 
 # clock, resets, scan and BIST on the west edge, each chain's ports side by side
 set west {}

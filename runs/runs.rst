@@ -43,3 +43,66 @@ the slow corner in ps, with the specification's derates and uncertainty.
      -
      - 42,716 (design area)
      - working tree of 09:14, W = 16
+   * - cts1 (cts_first_tree.rst)
+     - clock tree
+     - -61.6
+     - -119,384
+     - +1.2 (fast corner)
+     -
+     -
+     - 45,111 (design area)
+     - working tree of 09:14, W = 16
+   * - cts2 (cts_macro_pins.rst)
+     - clock tree
+     - -57.5
+     - -66,170
+     - +2.9 (fast corner)
+     -
+     -
+     - 44,606 (design area)
+     - working tree of 09:14, W = 16
+   * - cts3 (cts_macro_pins.rst)
+     - clock tree
+     - -49.6
+     - -51,998
+     - +0.9 (fast corner)
+     -
+     -
+     - 44,790 (design area)
+     - working tree of 09:14, W = 16
+   * - r2 (grt_overflow.rst, route_trial.rst)
+     - detailed route, no extraction
+     - -53.2 (global routes)
+     - -84,695 (global routes)
+     - +1.4 (global routes)
+     - 1 edge
+     - 7 (1,117 by the layout check)
+     -
+     - working tree of 09:14, W = 16
+   * - t1 (grt_overflow.rst)
+     - final report
+     - -39.4
+     - -96,033
+     - -0.0 (fast corner)
+     - 0
+     - 7 (1,117 by the layout check)
+     - 44,953 (design area)
+     - working tree of 09:14, W = 16
+   * - place_final (place_final.rst)
+     - placement
+     - -2.4
+     - -2.4
+     - +19.6 (ideal clocks)
+     -
+     -
+     - 45,820 (design area)
+     - commit ece67d9, W = 16
+   * - final (route_full.rst)
+     - GDS
+     - -61.3
+     - -111,892
+     - +4.5 (fast corner)
+     - 0
+     - 7 (1,117 by the layout check)
+     - 44,929 (design area)
+     - working tree of 09:14, W = 16

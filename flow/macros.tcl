@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 # Each macro pair is a mirrored couple, MY on the left and R0 on the right, whose pins face
-# each other across one channel; backs abut backs. y is kept on a multiple of 2.16 um, which
+# each other across one channel; backs face backs. y is kept on a multiple of 2.16 um, which
 # puts every M4 pin on a track and every edge on a row boundary.
 set channel 6.0
+
+# macros stand 1 um apart back to back: abutting, their M4 supply stripes and obstructions end 20 nm
+# apart, which the router flags as M4 spacing at every joint
+set back_gap 1.0
 set halo $::env(MACRO_ROWS_HALO_X)
 set mouth 4.0
 set site 0.054
@@ -141,7 +145,7 @@ foreach row {0 1} y [list $top $bottom] {
     set right_x [sra_snap [expr { $left_x + $w + $channel }] $site ceil]
     sra_place $left MY $left_x $y $halo
     sra_place $right R0 $right_x $y $halo
-    set x [expr { $right_x + $w }]
+    set x [expr { $right_x + $w + $back_gap }]
     sra_mouth [expr { $left_x + $w }] [expr { $y - $mouth }] $right_x $y
     if { $row == 1 } {
       sra_mouth [expr { $left_x + $w }] [expr { $y + $h }] $right_x [expr { $y + $h + $mouth }]
@@ -172,5 +176,5 @@ foreach pair $spill {
   sra_place $right R0 $right_x $y $halo
   sra_place $left MY $left_x $y $halo
   sra_mouth [expr { $left_x + $w }] [expr { $y + $h }] $right_x [expr { $y + $h + $mouth }]
-  set edge $left_x
+  set edge [expr { $left_x - $back_gap }]
 }

@@ -7,6 +7,7 @@ import sys
 
 UPRIGHT = {"N", "FN"}
 CHANNEL = 6.0
+NOTCH_SETBACK = 0.1
 WEST = re.compile(r"^(clk|rst_n|csr_rst_n|csr_clk_en|scan_.*|mbist_.*)$")
 SIGNAL_LAYERS = [f"M{n}" for n in range(1, 8)]
 
@@ -256,6 +257,8 @@ def check_macros(design, outline, masters, boxes, settings, failures):
 def check_pins(design, outline, failures):
     dbu = design["dbu"]
     w, h, nx, ny = (round(outline[k] * dbu) for k in ("width", "height", "notch_x", "notch_y"))
+    # notch pins stand back from the edge, since the router treats the notch as an obstruction
+    setback = round(NOTCH_SETBACK * dbu)
     for name, (layer, box) in design["pins"].items():
         if name in ("VDD", "VSS"):
             continue
@@ -263,10 +266,10 @@ def check_pins(design, outline, failures):
             continue
         failures.check(layer in SIGNAL_LAYERS, f"pin {name} is on {layer}, above M7")
         if name.startswith("rec_"):
-            edge = box[3] == ny and box[0] >= nx and box[2] <= w and box[1] < ny
+            edge = box[3] == ny - setback and box[0] >= nx and box[2] <= w and box[1] < ny
             where = "the notch's horizontal inner edge"
         elif name.startswith("desc_"):
-            edge = box[2] == nx and box[1] >= ny and box[3] <= h and box[0] < nx
+            edge = box[2] == nx - setback and box[1] >= ny and box[3] <= h and box[0] < nx
             where = "the notch's vertical inner edge"
         elif WEST.match(name):
             edge = box[0] == 0 and box[1] >= 0 and box[3] <= h

@@ -18,6 +18,38 @@ def pending_keys(path):
     return keys
 
 
+def route_gate(args, text, pending):
+    faults = []
+
+    # slack at both corners
+    rows = re.findall(r"^(slow|fast)\s+(setup|hold)\s+worst\s+(-?[0-9.]+)\s+total\s+(-?[0-9.]+)$", text, re.M)
+    if len(rows) != 4:
+        print(f"route: expected setup and hold at two corners in {args.report}, found {len(rows)} rows")
+        return 2
+    for corner, check, worst, total in rows:
+        key = f"route_{check}_slack"
+        print(f"route: {corner} {check} worst {float(worst):.1f} ps, total {float(total):.1f} ps")
+        if float(worst) < 0 and key not in pending:
+            faults.append(f"{corner} {check} slack {float(worst):.1f} ps is negative and {key} is not pending")
+
+    # legality and router markers
+    if not re.search(r"^check_placement: no faults$", text, re.M):
+        print(f"route: no placement check in {args.report}")
+        return 2
+    match = re.search(r"^router violations (\d+)$", text, re.M)
+    if not match:
+        print(f"route: no router violation count in {args.report}")
+        return 2
+    markers = int(match.group(1))
+    print(f"route: {markers} router violations")
+    if markers and "route_drc" not in pending:
+        faults.append(f"{markers} router violations and route_drc is not pending")
+
+    for fault in faults:
+        print(f"FAIL route: {fault}")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="timing report of the stage")
@@ -28,6 +60,9 @@ def main():
     text = pathlib.Path(args.report).read_text()
     pending = pending_keys(args.pending)
     faults = []
+
+    if args.stage == "route":
+        return route_gate(args, text, pending)
 
     # slack
     found = {}

@@ -11,46 +11,58 @@ degree above 16.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit given in
-[runs/runs.rst](runs/runs.rst). Nothing is signed off yet.
+The design is not signed off: no whole sign-off run has been made yet. Figures come from the runs
+named in the last column, recorded in [runs/runs.rst](runs/runs.rst). The RTL of every figure below
+but the routed one is commit ece67d9.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 714 ps, WNS >= 0 | open | placement run |
-| sort network latency | at most 11 cycles | 10 cycles by construction, asserted per rank | RTL |
-| throughput, degrees 1 to 16, average 8 | 8 records per cycle | 8.0000 | testbench `throughput` |
-| throughput, workload with spilled vertices | 7.99 records per cycle | 7.5165 (open) | testbench `workload` |
-| SLVT share | at most 25% of cells | 13.6% at synthesis | synthesis |
-| starting utilization | 56% | open | floorplan |
+| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | -2.4 ps at placement, ideal clocks (open) | place_final |
+| core clock after routing | 714 ps | -61.3 ps, older netlist (open) | route_full |
+| hold, SS and FF | met | +22.3 and +4.5 ps after routing, older netlist | route_full |
+| sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
+| throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000 | testbench `throughput` |
+| throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload` |
+| SLVT share | at most 25% of cells | 11.1% placed | place_final |
+| starting utilization | 56% | 56.0% | place_final |
+| flops behind clock gates | at least 92% | 99.86%, first placement | `make check-shares` |
 | idle and quarter-load power | 15% and 40% of full load | not measured | |
-| flops behind clock gates | at least 92% | not measured | |
+| no SRAM enabled while idle | none | not measured | |
 | static IR drop at 1.25 x full load | 3% per rail | not measured | |
-| cells | about 85,000 placed | 161,915 synthesized (open) | synthesis |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI, commit ece67d9 |
+| cells | about 85,000 placed | 183,035 synthesized, 201,888 placed (open) | place_final |
 
 ## What is closed and what is open
 
-Closed: the specification, interface manual and both design reviews (doc/), the reference model and
-its 28 tests, the full RTL at W = 16, the testbench of twelve runs, the constraints of both modes
-(the early sign-off run passes lock, sdc, constrained and exceptions), and a proof by equivalence
-checking that the synthesized netlist equals the RTL.
+Closed: the specification, interface manual and three design reviews (doc/), the reference model and
+its 36 tests, the full RTL at W = 16, the testbench of twelve runs that all pass, the mutant check,
+the constraints of both modes (the early sign-off run passes lock, sdc, constrained and exceptions),
+a proof by equivalence checking that the synthesized netlist equals the RTL, and the layout flow
+from the netlist to a GDS with no routing overflow.
 
-Open, each listed in [signoff/pending](signoff/pending): the `csr_bist` run fails, the workload run
-reaches 7.52 of 7.99 records per cycle, the synthesized design has about twice the planned cells
-and misses 714 ps, and the layout stops at placement.
+Open, each listed with its figure in [signoff/pending](signoff/pending): the routed design misses
+714 ps at the slow corner, the router's markers are to be read again now that the macros stand
+apart, the design has about twice the planned cells (above the size at which a whole sign-off run
+is known to fit this machine), the memory BIST on the synthesized netlist leaves the fail pin
+unknown, and four cases of the last design review are not settled. Power, IR drop, the whole
+sign-off run and RTL freeze have not been done.
 
 ## Use
 
 The project needs the machine's sign-off command (`signoff`), OpenROAD-flow-scripts with the ASAP7
-platform, Verilator, Python 3 with pytest, and the tools named in [tools/README.rst](tools/README.rst)
-for synthesis, layout, simulation and equivalence.
+platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools named in
+[tools/README.rst](tools/README.rst) for synthesis, layout, simulation and equivalence.
 
-    make ci          # the test command: model tests, sign-off lock, design and bench, flow to placement, checks
+    make ci          # the test command: model tests, sign-off lock, design, bench and mutants,
+                     # the flow to GDS with its gates, floorplan check, equivalence, early sign-off
     make synth       # synthesized netlist in build/synth/
     make place       # floorplan and placement in build/pnr/
+    make final       # clock tree, routing and GDS
+    make checks      # the project's own checks: reset X, scan shift, sorter latency, shares, BIST
     make picture     # runs/sra_placed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files.
+committed files. `make ci` took about an hour on 4 threads from a clean checkout.
 
 ## Layout of the repository
 
@@ -60,10 +72,10 @@ committed files.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench and the SRAM macros' simulation models |
 | model/ | reference model, case generator and its tests |
-| tests/cases/ | generated testbench cases |
+| tests/ | generated testbench cases and the small benches of the project's own checks |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | floorplan, pins, macros, power grid, scan and placement scripts |
+| flow/ | floorplan, pins, macros, power grid, scan, clock tree and routing scripts |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks and the CI gates |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | runs/ | table of runs, run records and the layout picture |

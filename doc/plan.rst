@@ -404,6 +404,11 @@ clocked after the input has stopped. The gain stage and result packer are enable
 the result FIFO holds data, never by ``res_tready``, which only stalls. Each SRAM wrapper holds
 ``ce_in`` low and its clock gated when the macro is idle.
 
+Each macro's clock comes from its wrapper's clock gate, which the tree builder balances with the
+registers, so the macros stay on the tree. In the first routed run their clocks arrived within -6 to
++15 ps of the registers' mean, while macros taken off the tree and hung on the register tree after it
+arrived 51 to 82 ps late and needed about 1,100 more hold buffers.
+
 Sizes and margins
 -----------------
 

@@ -25,7 +25,7 @@ but the routed one is commit ece67d9.
 | throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload` |
 | SLVT share | at most 25% of cells | 11.1% placed | place_final |
 | starting utilization | 56% | 56.0% | place_final |
-| flops behind clock gates | at least 92% | 99.86%, first placement | `make check-shares` |
+| flops behind clock gates | at least 92% | 99.88% (50,133 of 50,191) | place_final, `make check-shares` |
 | idle and quarter-load power | 15% and 40% of full load | not measured | |
 | no SRAM enabled while idle | none | not measured | |
 | static IR drop at 1.25 x full load | 3% per rail | not measured | |

@@ -106,3 +106,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 7 (1,117 by the layout check)
      - 44,929 (design area)
      - working tree of 09:14, W = 16
+   * - route_overflow (route_overflow.rst)
+     - global route, stopped
+     - +9.7 (placement)
+     -
+     - +17.7 (placement)
+     - 4 edges
+     -
+     -
+     - commit a8d729f, W = 16

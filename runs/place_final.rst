@@ -40,3 +40,6 @@ back by 0.1 um and clock-tree settings in the flow configuration) reached +15.3 
 moves by about 15 ps with small changes of its inputs. Both runs are well inside the -36 ps bar for
 starting to route. Not checked here: propagated clocks, the fast corner and the placed netlist's
 equivalence.
+
+The picture in the README (``runs/sra_placed.png``) shows the trial placement, the same netlist with
+the notch pins set back.

@@ -1,5 +1,5 @@
 # Port delays count from the registers' mean clock arrival, which exists only now, so the
-# constraints are read again. SDC_FILE is not passed to this stage, hence a name of our own.
+# constraints are read again. SDC_FILE is not passed to this stage, so the path comes as SRA_SDC_FILE.
 set ::clock_tree_built 1
 read_sdc $::env(SRA_SDC_FILE)
 

@@ -13,10 +13,10 @@ ci-model:
 ci-function:
 	signoff run signoff/sra.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
-# the full-size flow as far as it goes clean: global routing of this netlist still overflows, so CI
-# stops after placement; its gate, the floorplan check and the proof follow
-ci-flow: place
+# full-size flow to GDS, its gates on the pending list, the floorplan check and the proof
+ci-flow: final
 	python3 scripts/flow_gate.py $(REPORTS)/3_place_timing.rpt --stage place
+	python3 scripts/flow_gate.py $(REPORTS)/6_final_timing.rpt --stage route
 	$(MAKE) --no-print-directory check check-test
 	$(MAKE) --no-print-directory equiv
 

@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] outline.tcl]
 # puts every M4 pin on a track and every edge on a row boundary.
 set channel 6.0
 
-# macros stand 1 um apart back to back: abutting, their M4 supply stripes and obstructions end 20 nm
-# apart, which the router flags as M4 spacing at every joint
-set back_gap 1.0
+# macros stand 3 um apart back to back: abutting, their M4 supply stripes and obstructions end 20 nm
+# apart, which the router flags as M4 spacing at every joint, and a 1 um gap overflowed global routing
+set back_gap 3.0
 set halo $::env(MACRO_ROWS_HALO_X)
 set mouth 4.0
 set site 0.054

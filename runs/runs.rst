@@ -115,3 +115,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      -
      -
      - commit a8d729f, W = 16
+   * - route_gap3 (route_gap3.rst)
+     - GDS
+     - +1.2 (slow), +172.2 (fast)
+     - 0
+     - +25.7 (slow), +10.2 (fast)
+     - 0
+     - 0
+     - 48,268 (design area)
+     - commit 449bc9a, W = 16

@@ -12,44 +12,41 @@ degree above 16.
 ## Targets and results
 
 The design is not signed off: no whole sign-off run has been made yet. Figures come from the runs
-named in the last column, recorded in [runs/runs.rst](runs/runs.rst). The layout figures come from
-a clean checkout of commit a8d729f, whose RTL is that of the current commit, unless the row names the
-first synthesis.
+named in the last column, recorded in [runs/runs.rst](runs/runs.rst). The RTL of every figure is that
+of the current commit; the layout figures come from the flow of commit 449bc9a (route_gap3) and of
+commit a8d729f (route_overflow), which differ only in the gap between back-to-back macros.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +9.7 ps at placement, ideal clocks | route_overflow |
-| global routing | no overflow | 4 gcell edges over (open) | route_overflow |
-| core clock after routing | 714 ps | -61.3 ps, first synthesis (open) | route_full |
-| hold after routing, SS and FF | met | +22.3 and +4.5 ps, first synthesis | route_full |
+| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +1.2 ps routed, flow's extraction, not signed off | route_gap3 |
+| hold, SS and FF | met | +25.7 and +10.2 ps routed | route_gap3 |
+| global routing overflow, router markers | none | 0 and 0 | route_gap3 |
 | sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
 | throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000 | testbench `throughput` |
 | throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload` |
 | SLVT share | at most 25% of cells | 10.6% placed | route_overflow |
-| starting utilization | 56% | 56.0% | route_overflow |
+| starting utilization | 56% | 56.0% | route_gap3 |
 | flops behind clock gates | at least 92% | 99.88% (50,133 of 50,191) | place_final, `make check-shares` |
 | idle and quarter-load power | 15% and 40% of full load | not measured | |
 | no SRAM enabled while idle | none | not measured | |
 | static IR drop at 1.25 x full load | 3% per rail | not measured | |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI, commit a8d729f |
-| cells | about 85,000 placed | 183,035 synthesized, 201,126 placed (open) | route_overflow |
+| cells | about 85,000 placed | 183,035 synthesized, 226,854 routed (open) | route_gap3 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface manual and three design reviews (doc/), the reference model and
 its 36 tests, the full RTL at W = 16, the testbench of twelve runs that all pass, the mutant check,
 the constraints of both modes (the early sign-off run passes lock, sdc, constrained and exceptions),
-a proof by equivalence checking that the synthesized netlist equals the RTL, placement that meets
-714 ps with ideal clocks, and a layout flow to GDS that routed the netlist of the first synthesis
-without overflow.
+a proof by equivalence checking that the synthesized netlist equals the RTL, and a layout flow to GDS
+whose routed design meets 714 ps and hold at both corners by the flow's own extraction, with no
+routing overflow and no router marker.
 
-Open, each listed with its figure in [signoff/pending](signoff/pending): global routing of the
-current netlist overflows by four gcell edges, so CI runs the flow to placement only; the routed
-design of the first synthesis missed 714 ps by 61 ps and left 7 router markers where macros abutted;
-the design has about twice the planned cells (above the size at which a whole sign-off run
-is known to fit this machine), the memory BIST on the synthesized netlist leaves the fail pin
-unknown, and four cases of the last design review are not settled. Power, IR drop, the whole
-sign-off run and RTL freeze have not been done.
+Open, each listed with its figure in [signoff/pending](signoff/pending): the design has about twice
+the planned cells, above the size at which a whole sign-off run is known to fit this machine; the
+memory BIST on the synthesized netlist leaves the fail pin unknown; and four cases of the last design
+review are not settled. The routed timing is the flow's own, with 1.2 ps of margin, and no sign-off
+run has judged it. Power, IR drop, the whole sign-off run, coverage and RTL freeze have not been done.
 
 ## Use
 
@@ -58,7 +55,7 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
 [tools/README.rst](tools/README.rst) for synthesis, layout, simulation and equivalence.
 
     make ci          # the test command: model tests, sign-off lock, design, bench and mutants,
-                     # the flow to placement with its gate, floorplan check, equivalence, early sign-off
+                     # the flow to GDS with its gates, floorplan check, equivalence, early sign-off
     make synth       # synthesized netlist in build/synth/
     make place       # floorplan and placement in build/pnr/
     make final       # clock tree, routing and GDS; make route-gate checks the result
@@ -66,8 +63,8 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_placed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took about 45 minutes on 4 threads from a clean checkout, 18 of them in the
-early sign-off run.
+committed files. `make ci` took about an hour on 4 threads from a clean checkout, 18 minutes of it in
+the early sign-off run.
 
 ## Layout of the repository
 

@@ -9,6 +9,8 @@ PNR ?= $(PNR_EXE) -exit
 UTILIZATION ?= 56
 UTILIZATION_MIN ?= 54
 UTILIZATION_MAX ?= 66
+# the outline fixed at RTL freeze, 1,014 rows high
+OUTLINE_ROWS ?= 1014
 THREADS := 4
 
 FLOW ?= build/flow
@@ -51,7 +53,7 @@ $(FLOW)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: tools/tools.mk is missing"; exit 1; }
 	@for file in $(filter-out FORCE,$^); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(strip $(PNR_EXE) $(UTILIZATION) $(DONT_USE) $(SUM_EXTRA))"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(strip $(PNR_EXE) $(UTILIZATION) $(OUTLINE_ROWS) $(DONT_USE) $(SUM_EXTRA))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/floorplan.sum: $(FLOORPLAN_INPUTS)
@@ -65,7 +67,7 @@ floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
 
 $(RESULTS)/2_floorplan.def: $(FLOW)/floorplan.sum
-	python3 flow/outline.py --netlist $(NETLIST) --utilization $(UTILIZATION) \
+	python3 flow/outline.py --netlist $(NETLIST) --utilization $(UTILIZATION) --rows $(OUTLINE_ROWS) \
 		--lef $(CHECK_LEFS) --make $(FLOW)/outline.mk --json $(FLOW)/outline.json
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/[23]_*

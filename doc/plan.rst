@@ -458,7 +458,10 @@ The outline is a 4:3 rectangle less its north-east corner, 40% of the width by 4
 where the gather engine sits. The L keeps 82% of the rectangle. The standard cells (about 15,000 um2)
 and the macros (11,400 um2: 16 x 16.72 x 21.6 and 4 x 16.72 x 84.0) at a starting utilization of 56%
 need about 47,000 um2 of core, which gives a first outline of about 277 x 208 um with a notch of
-111 x 94 um. The outline is fixed from the cell area of the first synthesis.
+111 x 94 um. The full design at W = 16 came out at about twice that cell area, so the outline was
+sized again from its synthesized cells and then fixed at RTL freeze: 1,014 rows of 0.27 um, 365.04 x
+273.78 um with a notch of 146.016 x 123.12 um, a die of 81,963 um2 and a core of 79,222 um2. The cells
+of the frozen RTL fill 55.9% of that core at the start of placement.
 
 .. list-table::
    :header-rows: 1

@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--make", required=True, help="make fragment to write")
     parser.add_argument("--json", required=True, help="outline record to write")
+    parser.add_argument("--rows", type=int, help="fixed height in rows, in place of the utilization search")
     args = parser.parse_args()
 
     sizes, classes = read_sizes(args.lef)
@@ -112,7 +113,7 @@ def main():
 
     target = args.utilization / 100.0
     best = None
-    for rows in range(200, 3000):
+    for rows in [args.rows] if args.rows else range(200, 3000):
         height = rows * ROW
         width = snap(height * ASPECT, SITE)
         notch_x, notch_y = outline(height, width)

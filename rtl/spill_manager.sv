@@ -1227,6 +1227,7 @@ module spill_manager #(
 
     sram_256x128 u_sram (
       .clk               (clk),
+      .reset             (reset),
       .scan_en           (scan_en),
       .access            (access),
       .write             (write),

@@ -1,5 +1,6 @@
 module sram_256x128 (
   input  logic         clk,
+  input  logic         reset,
   input  logic         scan_en,
 
   input  logic         access,
@@ -51,13 +52,13 @@ module sram_256x128 (
 
   clock_gate u_check_gate (
     .clk      (clk),
-    .enable   (bist_check | bist_mismatch),
+    .enable   (bist_check | bist_mismatch | reset),
     .scan_en  (scan_en),
     .gated_clk(check_clk)
   );
 
   always_ff @(posedge check_clk) begin
-    bist_mismatch <= bist_check & (read_data != {128{bist_data_expected}});
+    bist_mismatch <= bist_check & ~reset & (read_data != {128{bist_data_expected}});
   end
 
 endmodule

@@ -41,7 +41,7 @@ PLACE_INPUTS := $(FLOW)/floorplan.sum flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS := $(FLOW)/place.sum flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_repair.tcl \
 	flow/stage_report.tcl
 ROUTE_INPUTS := $(FLOW)/cts.sum flow/route_prepare.tcl flow/route_check.tcl $(PNR_ROUTE_REPAIR)
-FINAL_INPUTS := $(FLOW)/route.sum flow/final_prepare.tcl flow/final_report.tcl
+FINAL_INPUTS := $(FLOW)/route.sum flow/final_prepare.tcl flow/final_report.tcl flow/final_integrity.tcl
 
 .PHONY: all synth floorplan place cts route final check check-test picture power-sources clean FORCE
 all: check picture power-sources
@@ -106,6 +106,15 @@ $(RESULTS)/6_final.gds: $(FLOW)/final.sum $(RESULTS)/5_route.def
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# the sign-off configuration reads the final layout from fixed names
+SIGNOFF_FILES := $(WORK)/final.def $(WORK)/final.gds
+
+$(WORK)/final.def: $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.def $@
+
+$(WORK)/final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
 CHECK_LEFS = $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
 
@@ -144,3 +153,4 @@ clean:
 
 include ci.mk
 include scripts/checks.mk
+include signoff.mk

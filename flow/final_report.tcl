@@ -21,3 +21,5 @@ set stream [open $drc]
 set markers [regexp -all -line {^violation type:} [read $stream]]
 close $stream
 tee -file $report -append [list puts "router violations $markers"]
+
+source [file join [file dirname [info script]] final_integrity.tcl]

@@ -138,4 +138,39 @@ check-bist-netlist-test: $(CELL_MODELS) $(CHECKS)/bist/stuck_fakeram7_128x64.sv
 	grep -q "mbist_fail is 1, 0 expected" $(CHECKS)/bist/unexpected.log
 	@echo "check-bist-netlist-test: the stuck bit was caught"
 
+# the same checks on the routed netlist
+FINAL_NETLIST ?= $(or $(RESULTS),build/pnr/results/asap7/sra/base)/6_final.v
+FINAL_CHECKS := $(CHECKS)/final
+
+FINAL_DEF ?= $(or $(RESULTS),build/pnr/results/asap7/sra/base)/6_final.def
+
+.PHONY: checks-final check-reset-x-final check-scan-shift-final check-bist-final check-shares-final
+checks-final: check-reset-x-final check-scan-shift-final check-bist-final
+
+# a shift through the routed netlist took 12 minutes
+check-reset-x-final check-scan-shift-final check-bist-final: RUN_SIM += --timeout 3600
+
+check-reset-x-final: $(CELL_MODELS)
+	@$(call require_inputs,$(FINAL_NETLIST)); \
+	$(RUN_SIM) --top reset_x_tb --log $(FINAL_CHECKS)/reset_x.log --prefix reset_x: --summary "^reset_x: [0-9]+ cycles checked" \
+		--files $(FINAL_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/reset_x_tb.sv
+
+check-shares-final:
+	@$(call require_inputs,$(FINAL_DEF)); \
+	python3 scripts/placed_shares.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
+
+check-scan-shift-final: $(CELL_MODELS)
+	@mkdir -p $(FINAL_CHECKS)
+	@$(call scan_shift,$(FINAL_NETLIST),$(FINAL_CHECKS)/chains)
+
+check-bist-final: $(CELL_MODELS) $(CHECKS)/bist/stuck_fakeram7_128x64.sv
+	@$(call require_inputs,$(FINAL_NETLIST)); \
+	status=0; \
+	$(RUN_SIM) --top bist_netlist_tb --log $(FINAL_CHECKS)/bist_clean.log --prefix bist: --summary "^bist: [0-9]+ macros" \
+		--files $(subst $(CHECK_NETLIST),$(FINAL_NETLIST),$(BIST_FILES)) tb/models/fakeram7_128x64.sv || status=1; \
+	$(RUN_SIM) --top bist_netlist_tb --log $(FINAL_CHECKS)/bist_stuck.log --prefix bist: --summary "^bist: [0-9]+ macros" \
+		--plusargs +expect_fail --files $(subst $(CHECK_NETLIST),$(FINAL_NETLIST),$(BIST_FILES)) \
+		$(CHECKS)/bist/stuck_fakeram7_128x64.sv || status=1; \
+	exit $$status
+
 .DEFAULT_GOAL := $(checks_goal)

@@ -45,6 +45,22 @@ def route_gate(args, text, pending):
     if markers and "route_drc" not in pending:
         faults.append(f"{markers} router violations and route_drc is not pending")
 
+    # supplies, wiring and macros
+    counts = {
+        "route_supply": (r"^unconnected supplies (\d+)$", "unconnected supply nets"),
+        "route_unrouted": (r"^unrouted nets (\d+)$", "unrouted signal nets"),
+        "route_macros": (r"^macros \d+, illegal (\d+)$", "illegal macros"),
+    }
+    for key, (pattern, label) in counts.items():
+        match = re.search(pattern, text, re.M)
+        if not match:
+            print(f"route: no count of {label} in {args.report}")
+            return 2
+        count = int(match.group(1))
+        print(f"route: {count} {label}")
+        if count and key not in pending:
+            faults.append(f"{count} {label} and {key} is not pending")
+
     for fault in faults:
         print(f"FAIL route: {fault}")
     return 1 if faults else 0

@@ -1,4 +1,6 @@
-include = "signoff/sra.limits.toml"
+include = ["signoff/sra.limits.toml", "flow/power_sources.toml"]
+# a whole run of about 230,000 cells outlasts the default time-outs
+patience = 4
 design = "design.json"
 
 [files]
@@ -27,3 +29,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_tdata[0]", "desc_tdata[1]", "desc_tdata[2]", "desc_tdata[3]", "desc_tdata[4]", "desc_tdata[5]", "desc_tdata[6]", "desc_tdata[7]", "desc_tdata[8]", "desc_tdata[9]", "desc_tdata[10]", "desc_tdata[11]", "desc_tdata[12]", "desc_tdata[13]", "desc_tdata[14]", "desc_tdata[15]", "desc_tdata[16]", "desc_tdata[17]", "desc_tdata[18]", "desc_tdata[19]", "desc_tdata[20]", "desc_tdata[21]", "desc_tdata[22]", "desc_tdata[23]", "desc_tdata[24]", "desc_tdata[25]", "desc_tdata[26]", "desc_tdata[27]", "desc_tdata[28]", "desc_tdata[29]", "desc_tdata[30]", "desc_tdata[31]", "desc_tdata[32]", "desc_tdata[33]", "desc_tdata[34]", "desc_tdata[35]", "desc_tdata[36]", "desc_tdata[37]", "desc_tdata[38]", "desc_tdata[39]", "desc_tdata[40]", "desc_tdata[41]", "desc_tdata[42]", "desc_tdata[43]", "desc_tdata[44]", "desc_tdata[45]", "desc_tdata[46]", "desc_tdata[47]"]
+reason = "descriptor bits 47 to 0 are reserved, written as zero and ignored (specification, vertex descriptor table)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register has a writable field above bit 7, and writes are full words (interface manual, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wstrb"]
+reason = "write strobes are ignored and every write is a full word (interface manual, registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp"]
+reason = "the register slave answers OKAY or SLVERR on writes and OKAY on reads, so those bits never rise"
+
+# full-access macro estimates of the specification, added to each instance
+[power]
+macro_mw.fakeram7_128x64 = 2.5
+macro_mw.fakeram_256x128 = 5.0

@@ -1,0 +1,23 @@
+# whole sign-off of the routed design, then the project's own checks on it
+# a whole run needs most of the machine's memory, so it takes few cores and runs alone
+SIGNOFF_CORES ?= 2
+SIGNOFF_WHOLE := $(SIGNOFF_OUT)/sra
+
+.PHONY: signoff signoff-run signoff-checks signoff-checks-test
+
+# every part runs, and the target fails if any part failed
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks signoff-checks-test || status=1; \
+	exit $$status
+
+signoff-run: $(SIGNOFF_FILES) $(NETLIST)
+	signoff run signoff/sra.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WHOLE) --record
+
+signoff-checks: final
+	$(MAKE) --no-print-directory -k check checks-final check-sorter-latency check-shares-final check-power check-ir
+
+signoff-checks-test: final
+	$(MAKE) --no-print-directory -k check-reset-x-test check-scan-shift-test check-bist-netlist-test \
+		check-sorter-latency-test check-shares-test check-power-test check-ir-test

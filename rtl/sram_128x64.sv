@@ -81,12 +81,12 @@ module sram_128x64 (
 
   clock_gate u_check_gate (
     .clk      (clk),
-    .enable   (check_q | bist_mismatch),
+    .enable   (check_q | bist_mismatch | reset),
     .scan_en  (scan_en),
     .gated_clk(check_clock)
   );
 
   always_ff @(posedge check_clock)
-    bist_mismatch <= check_q & (read_data != {64{expected_q}});
+    bist_mismatch <= check_q & ~reset & (read_data != {64{expected_q}});
 
 endmodule

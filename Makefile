@@ -23,6 +23,10 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 # stay free for sizing, and DFFHQx4 is barred since it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# The global router was still clearing its last one or two gcell edges when the stock 30 rounds
+# ran out, and cleared them within 100 on the same database.
+GLOBAL_ROUTE_ARGS := -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) \
@@ -33,7 +37,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	PNR_CTS_ARGS='$(PNR_CTS_ARGS)' \
-	PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR)
+	PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR) \
+	GLOBAL_ROUTE_ARGS='$(GLOBAL_ROUTE_ARGS)'
 
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/outline.py flow/outline.tcl \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
@@ -61,6 +66,7 @@ $(FLOW)/place.sum: $(PLACE_INPUTS)
 $(FLOW)/cts.sum: $(CTS_INPUTS)
 $(FLOW)/cts.sum: private SUM_EXTRA = $(PNR_CTS_ARGS)
 $(FLOW)/route.sum: $(ROUTE_INPUTS)
+$(FLOW)/route.sum: private SUM_EXTRA = $(GLOBAL_ROUTE_ARGS)
 $(FLOW)/final.sum: $(FINAL_INPUTS)
 
 floorplan: $(RESULTS)/2_floorplan.def
@@ -140,7 +146,13 @@ power-sources: flow/power_sources.toml
 flow/power_sources.toml: $(RESULTS)/2_floorplan.def flow/bumps.py
 	python3 flow/bumps.py --def $< --toml $@
 
-picture: runs/sra_placed.png
+picture: runs/sra_placed.png runs/sra_routed.png
+
+runs/sra_routed.png: $(RESULTS)/6_final.gds flow/picture.tcl flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(WORK)/6_final_full.png \
+		PLATFORM_LEF=$(PLATFORM_LEF) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
+	IMAGE_FILE=$(WORK)/6_final_full.png PICTURE_FILE=$@ klayout -b -r flow/shrink_picture.py
+	test $$(stat -c %s $@) -lt 300000
 
 runs/sra_placed.png: $(RESULTS)/3_place.def flow/picture.tcl flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(WORK)/3_place_full.png PLATFORM_LEF=$(PLATFORM_LEF) \
@@ -153,4 +165,6 @@ clean:
 
 include ci.mk
 include scripts/checks.mk
+include scripts/power.mk
+-include scripts/ir.mk
 include signoff.mk

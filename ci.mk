@@ -9,16 +9,17 @@ ci: ci-model ci-function ci-flow ci-early
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/
 
-# lock, design description, testbench and mutants; pending items keep the verdict open
+# lock, design description, testbench, coverage and mutants; pending items keep the verdict open
 ci-function:
-	signoff run signoff/sra.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/sra.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# full-size flow to GDS, its gates on the pending list, the floorplan check and the proof
+# full-size flow to GDS, its gates on the pending list, the floorplan check, and the proofs of the
+# synthesized and the routed netlist
 ci-flow: final
 	python3 scripts/flow_gate.py $(REPORTS)/3_place_timing.rpt --stage place
 	python3 scripts/flow_gate.py $(REPORTS)/6_final_timing.rpt --stage route
 	$(MAKE) --no-print-directory check check-test
-	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv equiv-final
 
 ci-early: place
 	signoff run signoff/sra.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early

@@ -178,3 +178,11 @@ foreach pair $spill {
   sra_mouth [expr { $left_x + $w }] [expr { $y + $h }] $right_x [expr { $y + $h + $mouth }]
   set edge [expr { $left_x - $back_gap }]
 }
+
+# Both input buses turn at the notch's inner corner, and global routing overflowed there by a track
+# or two on two netlists (the route reports' congestion at about x 216, y 150). A placement blockage
+# around the corner leaves its routing to the wires that pass. It is soft, since the row ends and
+# taps of the corner lie under it.
+set corner 10.0
+sra_mouth [expr { $notch_x - $margin - $corner }] [expr { $notch_y - $margin - $corner }] \
+  [expr { $notch_x + $corner }] [expr { $notch_y + $corner }]

@@ -4,12 +4,10 @@ file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
 # Global routing capacity by layer. M2 loses most to pin access and the rails. The upper layers
 # carry the long nets across the SRAM rows, where the macros block M1 to M4. With the stock 0.25 on
 # every layer 119 gcell edges overflowed, 89 of them on M7 over the vertex table.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.1
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.1
-set_global_routing_layer_adjustment M7 0.05
+set ::sra_adjustments {M2 0.35 M3 0.25 M4 0.1 M5 0.15 M6 0.1 M7 0.05}
+dict for {name share} $::sra_adjustments {
+  set_global_routing_layer_adjustment $name $share
+}
 
 # The gcells along the notch's horizontal edge hold only a sliver of die below a 0.57 um gcell
 # (0.21 um on this outline), and the global router filled the few horizontal tracks of that sliver

@@ -1,4 +1,6 @@
 # laypnr: setup and hold repair on extracted parasitics after detailed routing, with new routes and
 # extraction in each round
-repair_routed_timing -hold_margin $::env(SRA_HOLD_MARGIN) \
+# Setup is repaired to 10 ps over the limit, because the sign-off run extracts the wires itself and
+# the flow met 714 ps by 1.5 ps without a margin.
+repair_routed_timing -setup_margin 10 -hold_margin $::env(SRA_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

@@ -5,6 +5,8 @@ SYNTH := gatesyn
 PNR_EXE := /usr/local/bin/laypnr
 PNR := $(PNR_EXE) -exit
 SIM := poppy sim
+# activity of one scope from a start time in ps, for the power check
+SIM_ACTIVITY := --activity {file} --activity-scope {scope} --activity-from {start}
 EQ := eqcheck
 
 # clock tree: laypnr's own bound on skew, the tree's and a reserve for routing
@@ -38,5 +40,34 @@ equiv: $(SYNTH_NETLIST)
 	cp -r $(SYNTH_NETLIST) build/synth/sra.ref.v build/synth/sra.ref.v.boxes build/synth/stages $(EQ_DIR)/in/
 	sed "s|@LIBERTY@|$$(paste -sd, build/synth/sra.liberty.txt)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQ) --config job.yaml
+
+# equivalence of the routed netlist and the RTL: the scan outputs, which the RTL ties low, leave both
+# sides, and scan_en is held low
+EQ_FINAL_DIR = $(or $(realpath build),$(error the build folder is missing))/synth/eq_final
+EQ_FINAL_NETLIST ?= $(or $(RESULTS),build/pnr/results/asap7/sra/base)/6_final.v
+
+.PHONY: equiv-final
+equiv-final: $(SYNTH_NETLIST)
+	@test -f $(EQ_FINAL_NETLIST) || { echo "missing input $(EQ_FINAL_NETLIST)"; exit 2; }
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/in
+	$(SYNTH) ref --top sra $(addprefix --lib ,$(shell cat build/synth/sra.liberty.txt)) --remove-port scan_out \
+		-o $(EQ_FINAL_DIR)/in/sra.ref.v --findings $(EQ_FINAL_DIR)/findings.txt $(sort $(wildcard rtl/*.sv)) \
+		> $(EQ_FINAL_DIR)/ref.log 2>&1 || { tail $(EQ_FINAL_DIR)/ref.log; exit 2; }
+	python3 scripts/drop_output.py $(EQ_FINAL_NETLIST) --port scan_out --out $(EQ_FINAL_DIR)/in/sra.v
+	cp -r build/synth/stages $(EQ_FINAL_DIR)/in/
+	sed "s|@LIBERTY@|$$(paste -sd, build/synth/sra.liberty.txt)|" tools/eqcheck.yaml > $(EQ_FINAL_DIR)/job.yaml
+	cd $(EQ_FINAL_DIR) && $(EQ) --config job.yaml
+
+# the proof must fail on a copy of the routed netlist with one AND gate made an OR gate
+.PHONY: equiv-final-test
+equiv-final-test: equiv-final
+	rm -rf $(EQ_FINAL_DIR)_faulty
+	cp -r $(EQ_FINAL_DIR) $(EQ_FINAL_DIR)_faulty
+	sed -i '0,/^ *AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(EQ_FINAL_DIR)_faulty/in/sra.v
+	! cmp -s $(EQ_FINAL_DIR)/in/sra.v $(EQ_FINAL_DIR)_faulty/in/sra.v
+	cd $(EQ_FINAL_DIR)_faulty && $(EQ) --config job.yaml > faulty.log 2>&1; test $$? -ne 0
+	grep -q "Verdict: NOT-EQUIVALENT" $(EQ_FINAL_DIR)_faulty/eqcheck.log
+	@echo "equiv-final-test: the changed gate was caught"
 
 .DEFAULT_GOAL := $(tools_goal)

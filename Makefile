@@ -23,8 +23,9 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 # stay free for sizing, and DFFHQx4 is barred since it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-# The global router was still clearing its last one or two gcell edges when the stock 30 rounds
-# ran out, and cleared them within 100 on the same database.
+# The global router was still clearing its last one or two gcell edges when the stock 30 rounds ran
+# out. On a copy of the clock-tree database 100 rounds cleared them, though in the flow one edge
+# stayed a track over.
 GLOBAL_ROUTE_ARGS := -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -124,3 +124,30 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0
      - 48,268 (design area)
      - commit 449bc9a, W = 16
+   * - freeze_spill (route_freeze.rst)
+     - GDS
+     - +1.5 (slow), +164.0 (fast)
+     - 0
+     - +27.2 (slow), +10.1 (fast)
+     - 0
+     - 0
+     - 48,166 (design area)
+     - commit 31bd0c4, W = 16
+   * - freeze_corner (route_freeze.rst)
+     - global route, stopped
+     - -54.4 (placement)
+     -
+     -
+     - 1 edge, one track
+     -
+     -
+     - commit 46e20b3 with the corner blockage
+   * - freeze (route_freeze.rst)
+     - GDS
+     - -69.0 (slow), +148.7 (fast)
+     - -14,683
+     - +21.0 (slow), +10.0 (fast)
+     - 1 edge, within its tracks
+     - 0
+     - 48,284 (design area)
+     - commit e5e4b86, W = 16

@@ -114,27 +114,23 @@ module gain_lane (
   assign total = product_candidate[17:2];
   assign own = ~product_candidate[77] & community == own_community;
 
-  // products on the high and the low byte of each total, summed in the next stage; the low one
-  // loses its low byte here, which no bit above 2^16 depends on
-  logic [33:0] penalty_high_product;
-  logic [25:0] penalty_low_product;
-  logic [33:0] stay_high_product;
-  logic [25:0] stay_low_product;
+  // products of the degree with each nibble of the total, summed in the next stage, because a 26 x 8
+  // bit product does not fit a cycle at the slow corner
+  logic [29:0] penalty_products [4];
+  logic [29:0] stay_products [4];
 
-  assign penalty_high_product = 34'(degree) * 34'(total[15:8]);
-  assign penalty_low_product = 26'((34'(degree) * 34'(total[7:0])) >> 8);
-  assign stay_high_product = 34'(stay_degree) * 34'(stay_total[15:8]);
-  assign stay_low_product = 26'((34'(stay_degree) * 34'(stay_total[7:0])) >> 8);
+  for (genvar nibble = 0; nibble < 4; nibble++) begin : g_nibble
+    assign penalty_products[nibble] = 30'(degree) * 30'(total[4*nibble +: 4]);
+    assign stay_products[nibble] = 30'(stay_degree) * 30'(stay_total[4*nibble +: 4]);
+  end
 
   // penalty stage
   logic        penalty_valid;
   logic [35:0] penalty_fields;
   logic [25:0] penalty_weight;
   logic        penalty_own;
-  logic [33:0] penalty_high;
-  logic [25:0] penalty_low;
-  logic [33:0] stay_high;
-  logic [25:0] stay_low;
+  logic [29:0] penalty_parts [4];
+  logic [29:0] stay_parts [4];
   logic        penalty_clock;
 
   clock_gate u_penalty_gate (
@@ -149,21 +145,21 @@ module gain_lane (
     penalty_fields <= {product_candidate[77:44], product_candidate[1:0]};
     penalty_weight <= weight;
     penalty_own <= own;
-    penalty_high <= penalty_high_product;
-    penalty_low <= penalty_low_product;
-    stay_high <= stay_high_product;
-    stay_low <= stay_low_product;
+    penalty_parts <= penalty_products;
+    stay_parts <= stay_products;
   end
 
-  // w - floor((high + low) / 2^8) is formed as floor((2^8 w + 2^8 - 1 - high - low) / 2^8), so
-  // that the three terms meet in one adder
-  logic [34:0] gain_sum;
-  logic [34:0] stay_sum;
+  // w - floor(k x t / 2^16) is formed as floor((2^16 w + 2^16 - 1 - k x t) / 2^16), so that the
+  // partial products and the weight meet in one adder
+  logic [42:0] gain_sum;
+  logic [42:0] stay_sum;
   logic [25:0] own_weight;
 
   assign own_weight = penalty_own ? penalty_weight : 26'd0;
-  assign gain_sum = {1'b0, penalty_weight, 8'hff} - {1'b0, penalty_high} - {9'd0, penalty_low};
-  assign stay_sum = {1'b0, own_weight, 8'hff} - {1'b0, stay_high} - {9'd0, stay_low};
+  assign gain_sum = {1'b0, penalty_weight, 16'hffff} - (43'(penalty_parts[3]) << 12) - (43'(penalty_parts[2]) << 8) -
+                    (43'(penalty_parts[1]) << 4) - 43'(penalty_parts[0]);
+  assign stay_sum = {1'b0, own_weight, 16'hffff} - (43'(stay_parts[3]) << 12) - (43'(stay_parts[2]) << 8) -
+                    (43'(stay_parts[1]) << 4) - 43'(stay_parts[0]);
 
   // gain stage, the outputs
   logic out_clock;
@@ -183,8 +179,8 @@ module gain_lane (
     out_vertex_last <= penalty_fields[1];
     out_drain <= penalty_fields[0];
     out_own <= penalty_own;
-    out_gain <= 27'(gain_sum >> 8);
-    out_stay <= 27'(stay_sum >> 8);
+    out_gain <= 27'(gain_sum >> 16);
+    out_stay <= 27'(stay_sum >> 16);
   end
 
   // stage valids

@@ -37,6 +37,10 @@ read_sdc -read_dir /opt/signoff constraints/sra_func.sdc
 # paths no extra time; a given latency stops gatesyn from crediting its own tree estimate to the ports
 set_clock_latency 0 [all_clocks]
 
+# Paths are built for 96% of the period. Built for all of it, the gain lanes' adders of one netlist
+# came out 69 ps late after routing, while the estimate had met the clock.
+set_layout_estimate -figures {aim 0.96}
+
 synthesize -stages $out/stages
 report_results > $out/sra.results.txt
 report_estimate -path_count 4 > $out/sra.estimate.txt

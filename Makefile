@@ -167,5 +167,5 @@ clean:
 include ci.mk
 include scripts/checks.mk
 include scripts/power.mk
--include scripts/ir.mk
+include scripts/ir.mk
 include signoff.mk

@@ -147,7 +147,7 @@ power-sources: flow/power_sources.toml
 flow/power_sources.toml: $(RESULTS)/2_floorplan.def flow/bumps.py
 	python3 flow/bumps.py --def $< --toml $@
 
-picture: runs/sra_placed.png runs/sra_routed.png
+picture: runs/sra_routed.png
 
 runs/sra_routed.png: $(RESULTS)/6_final.gds flow/picture.tcl flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(WORK)/6_final_full.png \

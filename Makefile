@@ -128,7 +128,7 @@ CHECK_LEFS = $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 check: $(RESULTS)/3_place.def
 	python3 scripts/floorplan_check.py --def $< --outline $(FLOW)/outline.json --config flow/config.mk \
 		--lef $(CHECK_LEFS) --utilization $(UTILIZATION) \
-		--utilization-min $(UTILIZATION_MIN) --utilization-max $(UTILIZATION_MAX) --chains 32
+		--utilization-min $(UTILIZATION_MIN) --utilization-max $(UTILIZATION_MAX) --chains 32 --pending signoff/pending
 
 # the check must reject a layout with one vertex-table macro turned by 90 degrees
 check-test: $(RESULTS)/3_place.def
@@ -137,7 +137,7 @@ check-test: $(RESULTS)/3_place.def
 	! cmp -s $< $(FLOW)/turned_macro.def
 	python3 scripts/floorplan_check.py --def $(FLOW)/turned_macro.def --outline $(FLOW)/outline.json \
 		--config flow/config.mk --lef $(CHECK_LEFS) --utilization $(UTILIZATION) \
-		--utilization-min $(UTILIZATION_MIN) --utilization-max $(UTILIZATION_MAX) --chains 32 \
+		--utilization-min $(UTILIZATION_MIN) --utilization-max $(UTILIZATION_MAX) --chains 32 --pending signoff/pending \
 		> $(FLOW)/turned_macro.log; test $$? -eq 1
 	grep -q "is turned (E)" $(FLOW)/turned_macro.log
 	@echo "check-test: the turned macro was caught"

@@ -459,9 +459,13 @@ where the gather engine sits. The L keeps 82% of the rectangle. The standard cel
 and the macros (11,400 um2: 16 x 16.72 x 21.6 and 4 x 16.72 x 84.0) at a starting utilization of 56%
 need about 47,000 um2 of core, which gives a first outline of about 277 x 208 um with a notch of
 111 x 94 um. The full design at W = 16 came out at about twice that cell area, so the outline was
-sized again from its synthesized cells and then fixed at RTL freeze: 1,014 rows of 0.27 um, 365.04 x
-273.78 um with a notch of 146.016 x 123.12 um, a die of 81,963 um2 and a core of 79,222 um2. The cells
-of the frozen RTL fill 55.9% of that core at the start of placement.
+sized again from its synthesized cells and then fixed at RTL freeze (commit 31bd0c4): 1,014 rows of
+0.27 um, 365.04 x 273.78 um with a notch of 146.016 x 123.12 um, a die of 81,963 um2 and a core of
+79,222 um2. The cells of the frozen RTL filled 55.9% of that core at the start of placement. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing test. Two followed: the
+BIST mismatch flags of the vertex-table wrappers clear in reset (the BIST simulation of the routed
+netlist read mbist_fail unknown), and the gain lanes form their products by nibble (the routed design
+missed 714 ps by 69 ps on the 26 x 8 bit products).
 
 .. list-table::
    :header-rows: 1

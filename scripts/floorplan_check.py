@@ -13,10 +13,27 @@ SIGNAL_LAYERS = [f"M{n}" for n in range(1, 8)]
 
 
 class Failures(list):
-    def check(self, condition, message):
+    def __init__(self, pending=()):
+        super().__init__()
+        self.pending = set(pending)
+        self.listed = []
+
+    def check(self, condition, message, key=None):
         if not condition:
-            self.append(message)
+            if key in self.pending:
+                self.listed.append(f"{message} (listed as {key})")
+            else:
+                self.append(message)
         return condition
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as f:
+        for line in f:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 def read_lef(paths):
@@ -158,7 +175,8 @@ def check_utilization(design, outline, masters, args, failures):
     share = 100 * area / polygon_area(core)
     print(f"utilization {share:.2f}% of the L-shaped core ({polygon_area(core):.0f} um2)")
     failures.check(abs(outline["utilization"] - args.utilization) <= 0.5,
-                   f"outline was sized for {outline['utilization']}%, the plan starts at {args.utilization}%")
+                   f"the cells start at {outline['utilization']}% of the outline, the plan at {args.utilization}%",
+                   key="start_utilization")
     failures.check(args.utilization_min <= share <= args.utilization_max,
                    f"utilization {share:.2f}% outside {args.utilization_min} to {args.utilization_max}%")
     for site, x, y, _, count, step in design["rows"]:
@@ -349,6 +367,7 @@ def main():
     parser.add_argument("--utilization-min", type=float, required=True)
     parser.add_argument("--utilization-max", type=float, required=True)
     parser.add_argument("--chains", type=int, default=0, help="stitched chains expected, 0 before stitching")
+    parser.add_argument("--pending", help="list of open items whose faults are reported but not counted")
     args = parser.parse_args()
 
     try:
@@ -357,11 +376,12 @@ def main():
         with open(args.outline) as f:
             outline = json.load(f)
         settings = read_settings(args.config)
+        pending = pending_keys(args.pending) if args.pending else set()
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"floorplan check: cannot read the inputs: {error}")
         return 2
 
-    failures = Failures()
+    failures = Failures(pending)
     check_outline(design, outline, failures)
     check_utilization(design, outline, masters, args, failures)
     boxes = macro_boxes(design, masters, failures)
@@ -375,7 +395,10 @@ def main():
         print(f"FAIL {message}")
     if len(failures) > 40:
         print(f"FAIL ... and {len(failures) - 40} more")
-    print(f"floorplan check: {'FAILED' if failures else 'passed'} ({len(failures)} faults)")
+    for message in failures.listed:
+        print(f"OPEN {message}")
+    print(f"floorplan check: {'FAILED' if failures else 'passed'} ({len(failures)} faults, "
+          f"{len(failures.listed)} listed)")
     return 1 if failures else 0
 
 

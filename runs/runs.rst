@@ -151,3 +151,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0
      - 48,284 (design area)
      - commit e5e4b86, W = 16
+   * - route_nibble (route_nibble.rst)
+     - GDS
+     - +11.7 (slow), +170.1 (fast)
+     - 0
+     - +24.5 (slow), +10.1 (fast)
+     - 0
+     - 0
+     - 48,696 (design area)
+     - commit 5f508a5, W = 16

@@ -460,8 +460,9 @@ and the macros (11,400 um2: 16 x 16.72 x 21.6 and 4 x 16.72 x 84.0) at a startin
 need about 47,000 um2 of core, which gives a first outline of about 277 x 208 um with a notch of
 111 x 94 um. The full design at W = 16 came out at about twice that cell area, so the outline was
 sized again from its synthesized cells and then fixed at RTL freeze (commit 31bd0c4): 1,014 rows of
-0.27 um, 365.04 x 273.78 um with a notch of 146.016 x 123.12 um, a die of 81,963 um2 and a core of
-79,222 um2. The cells of the frozen RTL filled 55.9% of that core at the start of placement. From the
+0.27 um, 365.04 x 273.78 um with a notch of 146.016 x 123.12 um, an L-shaped die of 81,963 um2 and
+a core of 79,222 um2. The sign-off placement report counts the die's rectangle, die_area_um2 =
+99,941. The cells of the frozen RTL filled 55.9% of that core at the start of placement. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing test. Two followed: the
 BIST mismatch flags of the vertex-table wrappers clear in reset (the BIST simulation of the routed
 netlist read mbist_fail unknown), and the gain lanes form their products by nibble (the routed design

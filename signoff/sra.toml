@@ -54,3 +54,7 @@ reason = "the register slave answers OKAY or SLVERR on writes and OKAY on reads,
 [power]
 macro_mw.fakeram7_128x64 = 2.5
 macro_mw.fakeram_256x128 = 5.0
+
+[[retimed]]
+registers = ["u_spill_manager.head_pair_q*"]
+reason = "synthesis moved twelve bits of the spill manager's head pair into the two entries of its pair queue, whose names the netlist keeps; the routed netlist is proved equal to the RTL by equivalence checking with scan_en held low (make equiv-final, in CI)"

@@ -7,46 +7,71 @@ batch the community move with the best modularity gain. It runs at 1.4 GHz (714 
 macros: sixteen for a double-buffered vertex table and four for the spill buffer of vertices of
 degree above 16.
 
-![placed layout](runs/sra_placed.png)
+![routed layout](runs/sra_routed.png)
+
+The picture is the routed layout of commit 5f508a5 (`make picture`).
+
+## RTL freeze
+
+The RTL was frozen at commit 31bd0c4, with the outline fixed at 1,014 rows: 365.04 x 273.78 um less
+a notch of 146.016 x 123.12 um. The sign-off placement report gives die_area_um2 = 99,941, the
+rectangle of the die with the notch counted (`signoff run --only placement` on the layout of commit
+5f508a5); the L-shaped die itself is 81,963 um2 and its core 79,222 um2. Two RTL changes followed, each with its reason:
+46e20b3 clears the vertex-table wrappers' BIST mismatch flags in reset (the BIST simulation of the
+routed netlist read mbist_fail unknown), and 40bcb1d splits the gain lanes' products into nibbles
+(the routed design missed 714 ps by 69 ps on them, runs/route_freeze.rst). Any further RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The design is not signed off: no whole sign-off run has been made yet. Figures come from the runs
-named in the last column, recorded in [runs/runs.rst](runs/runs.rst). The RTL of every figure is that
-of the current commit; the layout figures come from the flow of commit 449bc9a (route_gap3) and of
-commit a8d729f (route_overflow), which differ only in the gap between back-to-back macros.
+Layout figures come from the flow of commit 5f508a5 and sign-off figures from the whole sign-off run
+of that layout (runs/signoff_whole.rst); other runs are named in the last column and recorded in
+[runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +1.2 ps routed, flow's extraction, not signed off | route_gap3 |
-| hold, SS and FF | met | +25.7 and +10.2 ps routed | route_gap3 |
-| global routing overflow, router markers | none | 0 and 0 | route_gap3 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +12.7 ps setup (func, SS), +115.5 TT, +169.7 FF | signoff_whole |
+| hold, SS and FF | met | +24.0 ps SS, +9.4 ps FF (func) | signoff_whole |
+| core clock and hold, flow's own extraction | met | +11.7 ps setup SS, +24.5 / +10.1 ps hold SS / FF | route_nibble |
+| global routing overflow, router markers | none | 0 gcell edges over capacity, 0 markers | route_nibble |
 | sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
 | throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000 | testbench `throughput` |
 | throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload` |
-| SLVT share | at most 25% of cells | 10.6% placed | route_overflow |
-| starting utilization | 56% | 56.0% | route_gap3 |
-| flops behind clock gates | at least 92% | 99.88% (50,133 of 50,191) | place_final, `make check-shares` |
-| idle and quarter-load power | 15% and 40% of full load | not measured | |
-| no SRAM enabled while idle | none | not measured | |
-| static IR drop at 1.25 x full load | 3% per rail | not measured | |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | CI, commit a8d729f |
-| cells | about 85,000 placed | 183,035 synthesized, 226,854 routed (open) | route_gap3 |
+| SLVT share | at most 25% of cells | 10.0% routed (15.0% synthesized) | `make check-shares-final` |
+| starting utilization | 56% | 56.52% in the outline fixed at freeze (open) | `make check` |
+| flops behind clock gates | at least 92% | 99.89% (51,029 of 51,087) | `make check-shares-final` |
+| idle and quarter-load power | 15% and 40% of full load | 3.4% and 31.8% of 103.1 mW | `make check-power` |
+| no SRAM enabled while idle | none | 0 of 20 macros clocked or enabled | `make check-power` |
+| static IR drop at 1.25 x full load | 3% per rail | VDD 1.54%, VSS 1.26% | `make check-ir` |
+| static IR drop at full load, sign-off | 2.4% per rail | passed (the VDD solve of the run read 9.55 mV, 1.36%) | signoff_whole |
+| coverage | 90% of lines and branches | 99.9% and 99.1% | sign-off coverage, CI |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, CI |
+| cells | about 85,000 placed | 182,659 synthesized, 227,331 routed (open) | route_nibble |
 
 ## What is closed and what is open
 
-Closed: the specification, interface manual and three design reviews (doc/), the reference model and
-its 36 tests, the full RTL at W = 16, the testbench of twelve runs that all pass, the mutant check,
-the constraints of both modes (the early sign-off run passes lock, sdc, constrained and exceptions),
-a proof by equivalence checking that the synthesized netlist equals the RTL, and a layout flow to GDS
-whose routed design meets 714 ps and hold at both corners by the flow's own extraction, with no
-routing overflow and no router marker.
+The design is not signed off: the whole sign-off run of the routed layout of commit 5f508a5 was
+stopped in its DRC step, which needed more than the session had, so it reached no verdict and wrote
+no record (runs/signoff_whole.rst). Every check that it finished passed, among them slack in both
+modes at SS, TT and FF (setup +12.7 ps at SS, hold +9.4 ps at FF), electrical, corners, parasitics,
+equivalence, crossings, structure, placement, grid, macros, bench, coverage, power and LVS.
 
-Open, each listed with its figure in [signoff/pending](signoff/pending): the design has about twice
-the planned cells, above the size at which a whole sign-off run is known to fit this machine; the
-memory BIST on the synthesized netlist leaves the fail pin unknown; and four cases of the last design
-review are not settled. The routed timing is the flow's own, with 1.2 ps of margin, and no sign-off
-run has judged it. Power, IR drop, the whole sign-off run, coverage and RTL freeze have not been done.
+Closed, besides those checks: the specification, interface manual and design reviews (doc/), the
+reference model and its 36 tests, the full RTL at W = 16 under RTL freeze, the testbench of twelve
+runs, the mutant check, the constraints of both modes, a proof by equivalence checking of the
+synthesized and of the routed netlist against the RTL, and a layout flow to GDS that meets 714 ps and
+hold at both corners by the flow's own extraction with no routing overflow and no router marker. The
+project's own checks all pass on the routed layout (`make signoff-checks`): scan shift through all 32
+chains, the four-state reset simulation, memory BIST of all 20 macros, power at three loads, static
+IR drop at 1.25 times full load, SLVT share, gated flops, sorter latency and the floorplan. Each of
+them has a test target that shows it failing on a bad input.
+
+Open, each in [signoff/pending](signoff/pending) with its figure: the whole sign-off run has no verdict
+(`signoff_run`); the design has about twice the planned cells (`cells`), above the 110,000 at which
+the specification expects a whole sign-off run to fit this machine, though this run did fit; the cells
+start at 56.52% of the outline fixed at freeze against the planned 56% (`start_utilization`); and
+four cases of the last design review are not settled in the specification (`review_spill`). Six
+mutants survive the bench, each with its reason in runs/mutants.rst.
 
 ## Use
 
@@ -54,17 +79,21 @@ The project needs the machine's sign-off command (`signoff`), OpenROAD-flow-scri
 platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools named in
 [tools/README.rst](tools/README.rst) for synthesis, layout, simulation and equivalence.
 
-    make ci          # the test command: model tests, sign-off lock, design, bench and mutants,
-                     # the flow to GDS with its gates, floorplan check, equivalence, early sign-off
+    make ci          # the test command: model tests, sign-off lock, design, bench, coverage and
+                     # mutants, the flow to GDS with its gates, floorplan check, the proofs of the
+                     # synthesized and the routed netlist, early sign-off
     make synth       # synthesized netlist in build/synth/
     make place       # floorplan and placement in build/pnr/
     make final       # clock tree, routing and GDS; make route-gate checks the result
-    make checks      # the project's own checks: reset X, scan shift, sorter latency, shares, BIST
-    make picture     # runs/sra_placed.png
+    make signoff     # everything to GDS, the whole sign-off run with its record, then the
+                     # project's own checks on the routed layout and their failing tests
+    make signoff-checks  # only the project's own checks on the routed layout
+    make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took about an hour on 4 threads from a clean checkout, 18 minutes of it in
-the early sign-off run.
+committed files. `make ci` took 41 minutes on 4 threads from a clean checkout of commit edb5b79.
+`make signoff` runs outside CI: its sign-off run takes over three hours on 3 cores, most of it in
+DRC, and the own checks about 45 minutes (the scan shift through the routed netlist takes 10).
 
 ## Layout of the repository
 

@@ -160,3 +160,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0
      - 48,696 (design area)
      - commit 5f508a5, W = 16
+   * - signoff_whole (signoff_whole.rst)
+     - sign-off, stopped in DRC
+     - +12.7 (slow), +169.7 (fast)
+     - 0
+     - +24.0 (slow), +9.4 (fast)
+     - 0
+     - passed in a run of its own
+     - 99,941 (die_area_um2)
+     - commit 5f508a5, W = 16

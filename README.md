@@ -44,17 +44,22 @@ of that layout (runs/signoff_whole.rst); other runs are named in the last column
 | no SRAM enabled while idle | none | 0 of 20 macros clocked or enabled | `make check-power` |
 | static IR drop at 1.25 x full load | 3% per rail | VDD 1.54%, VSS 1.26% | `make check-ir` |
 | static IR drop at full load, sign-off | 2.4% per rail | passed (the VDD solve of the run read 9.55 mV, 1.36%) | signoff_whole |
+| DRC, kit deck | no class of error beyond a stock block's | passed (208 of 1036 windows) | signoff_whole, DRC run alone |
 | coverage | 90% of lines and branches | 99.9% and 99.1% | sign-off coverage, CI |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, CI |
 | cells | about 85,000 placed | 182,659 synthesized, 227,331 routed (open) | route_nibble |
 
 ## What is closed and what is open
 
-The design is not signed off: the whole sign-off run of the routed layout of commit 5f508a5 was
-stopped in its DRC step, which needed more than the session had, so it reached no verdict and wrote
-no record (runs/signoff_whole.rst). Every check that it finished passed, among them slack in both
-modes at SS, TT and FF (setup +12.7 ps at SS, hold +9.4 ps at FF), electrical, corners, parasitics,
-equivalence, crossings, structure, placement, grid, macros, bench, coverage, power and LVS.
+The design is not signed off. The whole sign-off run of the routed layout of commit 5f508a5 could
+not finish its DRC step in the session, so it reached no verdict and wrote no record
+(runs/signoff_whole.rst). Of the checks it finished, all passed but rtl: slack in both modes at SS,
+TT and FF (setup +12.7 ps at SS, hold +9.4 ps at FF), electrical, corners, parasitics, equivalence
+with the synthesized netlist, crossings, structure, placement, grid, macros, bench, gate-level
+simulation of both netlists, coverage, power, IR drop and LVS. The rtl check paired twelve register
+bits that synthesis had moved with nothing; they are now listed with their reason, and a run
+of the rtl check alone with that list had not ended when this was written. DRC, run on its own on the
+same layout, passed.
 
 Closed, besides those checks: the specification, interface manual and design reviews (doc/), the
 reference model and its 36 tests, the full RTL at W = 16 under RTL freeze, the testbench of twelve
@@ -92,8 +97,9 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
 committed files. `make ci` took 41 minutes on 4 threads from a clean checkout of commit edb5b79.
-`make signoff` runs outside CI: its sign-off run takes over three hours on 3 cores, most of it in
-DRC, and the own checks about 45 minutes (the scan shift through the routed netlist takes 10).
+`make signoff` runs outside CI. Its sign-off run on 3 cores had not finished DRC after two and a half
+hours, while DRC alone on 10 cores took 41 minutes. Of the own checks, the scan shift through the
+routed netlist took 9.4 minutes, the IR analysis 10.6 and the power check 4.6.
 
 ## Layout of the repository
 

@@ -1,6 +1,9 @@
 include = ["signoff/sra.limits.toml", "flow/power_sources.toml"]
-# a whole run of about 230,000 cells outlasts the default time-outs
-patience = 4
+# A whole run of about 230,000 cells outlasts the default time-outs. Every tool of the whole run of
+# commit 5f508a5 on 12 cores but the timing audit ended within 95 minutes of the run's start; the
+# audit searches from each port in turn and needs several hours at this size (runs/signoff_whole.rst),
+# so three times the default lets the run reach its verdict within a working session.
+patience = 3
 design = "design.json"
 
 [files]

@@ -10,7 +10,7 @@ SORTER_LATENCY_LIMIT ?= 11
 CHECK_THREADS ?= 4
 
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
-MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv
+MACRO_MODELS := tb/models/sram_fault.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv
 SORTER_FILES := rtl/clock_gate.sv rtl/key_compare.sv rtl/compare_swap.sv rtl/sort_rank.sv rtl/bitonic_sorter.sv
 RUN_SIM = SIM="$(SIM)" python3 scripts/run_sim.py --threads $(CHECK_THREADS)
 
@@ -120,7 +120,7 @@ $(CHECKS)/bist/stuck_fakeram7_128x64.sv: tb/models/fakeram7_128x64.sv scripts/fa
 	@mkdir -p $(@D)
 	python3 scripts/faulty_copies.py stuck-macro --model $< --out $@
 
-BIST_FILES = tests/bist_netlist_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) tb/models/fakeram_256x128.sv
+BIST_FILES = tb/models/sram_fault.sv tests/bist_netlist_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) tb/models/fakeram_256x128.sv
 
 check-bist-netlist: $(CELL_MODELS) $(CHECKS)/bist/stuck_fakeram7_128x64.sv
 	@$(call require_inputs,$(CHECK_NETLIST)); \

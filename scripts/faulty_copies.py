@@ -121,7 +121,7 @@ def def_fault(args):
 def stuck_macro(args):
     with open(args.model) as handle:
         text = handle.read()
-    text = replace_once(text, r"^(\s*)rd_out <= memory\[addr_in\];", r"\1rd_out <= memory[addr_in] | (stuck ? 64'h20 : 64'h0);",
+    text = replace_once(text, r"^(\s*rd_out <= memory\[addr_in\] \^ \{63'b0, [^;]*\});", r"\1 | (stuck ? 64'h20 : 64'h0);",
                         "read port")
     text = replace_once(text, r"^(\s*logic \[63:0\] memory \[128\];\n)",
                         "\\1\n"

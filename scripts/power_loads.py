@@ -25,7 +25,7 @@ WINDOWS = {
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVOURS = ["LVT", "RVT", "SLVT"]
 MACRO_LIBRARIES = ["fakeram7_128x64.lib", "fakeram_256x128.lib"]
-MACRO_MODELS = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x128.sv"]
+MACRO_MODELS = ["tb/models/sram_fault.sv", "tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x128.sv"]
 MACRO = re.compile(r"^fakeram")
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 

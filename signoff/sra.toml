@@ -13,11 +13,11 @@ gds = "build/pnr/final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
+model = ["tb/models/sram_fault.sv", "tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/sram_fault.sv", "tb/models/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"

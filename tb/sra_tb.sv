@@ -1405,6 +1405,44 @@ module sra_tb;
     // traffic after the BIST runs
     while (!failed && !(inputs_done() && batches_done(0, batch_count - 1))) tick();
     finish_run(1'b0);
+    bist_fault_runs();
+  endtask
+
+  // BIST runs on the idle block with faults injected into the macro models (sram_fault). In run k,
+  // macro m is faulty when bit k of m + 1 is set, so that over five runs each macro fails in a pattern
+  // of its own and a flag that lands on the wrong bit, or two flags that are joined, shows. A sixth
+  // run without faults must pass and clear BIST_RESULT.
+  task automatic bist_fault_runs();
+    logic [19:0] mask;
+    int waited;
+    for (int run = 0; run <= 5 && !failed; run++) begin
+      mask = '0;
+      if (run < 5)
+        for (int m = 0; m < 20; m++) mask[m] = ((m + 1) >> run) & 1;
+      sram_fault::mask = mask;
+      expect_write(CTRL, BIST_START, OKAY, $sformatf("BIST_START of fault run %0d", run));
+      waited = 0;
+      while (!failed && mbist_done_seen) begin
+        tick();
+        if (++waited > 64) fail($sformatf("fault run %0d: mbist_done stayed high after BIST_START", run));
+      end
+      long_wait = 1'b1;
+      waited = 0;
+      while (!failed && !mbist_done_seen) begin
+        tick();
+        if (++waited > 200000) fail($sformatf("fault run %0d: mbist_done did not rise within %0d cycles", run, waited));
+      end
+      long_wait = 1'b0;
+      last_progress = cycle;
+      if (failed) break;
+      if (mbist_fail !== (mask != 0))
+        fail($sformatf("fault run %0d with macros %05h faulty: mbist_fail is %b", run, mask, mbist_fail));
+      expect_read(STATUS, 32'h18, mask != 0 ? 32'h18 : 32'h08, $sformatf("STATUS after fault run %0d", run));
+      expect_read(BIST_RESULT, 32'hf_ffff, {12'b0, mask}, $sformatf("BIST_RESULT after fault run %0d", run));
+      expect_write(STATUS, 32'h18, OKAY, $sformatf("W1C BIST_DONE and BIST_FAIL after fault run %0d", run));
+      expect_read(STATUS, 32'h18, 32'h00, $sformatf("STATUS after W1C of fault run %0d", run));
+    end
+    sram_fault::mask = '0;
   endtask
 
   // main

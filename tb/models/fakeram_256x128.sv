@@ -9,12 +9,17 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
-  // a write replaces the word, and the read port returns the word held before the edge
+  // the BIST_RESULT bit of this macro, for fault injection by the bench (sram_fault)
+  int fault_index;
+  initial fault_index = sram_fault::macro_index($sformatf("%m"));
+
+  // a write replaces the word, and the read port returns the word held before the edge; an injected
+  // fault inverts bit 0 of the word read
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         memory[addr_in] <= wd_in;
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] ^ {127'b0, fault_index >= 0 && sram_fault::mask[fault_index]};
     end
   end
 

@@ -166,6 +166,7 @@ clean:
 
 include ci.mk
 include scripts/checks.mk
+include scripts/spill_cases.mk
 include scripts/power.mk
 include scripts/ir.mk
 include signoff.mk

@@ -9,9 +9,11 @@ ci: ci-model ci-function ci-flow ci-early
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/
 
-# lock, design description, testbench, coverage and mutants; pending items keep the verdict open
+# lock, design description, testbench, coverage and mutants, pending items keeping the verdict open,
+# then the directed cases of the spill manager
 ci-function:
 	signoff run signoff/sra.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(MAKE) --no-print-directory check-spill-cases check-spill-cases-test
 
 # full-size flow to GDS, its gates on the pending list, the floorplan check, and the proofs of the
 # synthesized and the routed netlist

@@ -16,8 +16,9 @@ signoff-run: $(SIGNOFF_FILES) $(NETLIST)
 	signoff run signoff/sra.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WHOLE) --record
 
 signoff-checks: final
-	$(MAKE) --no-print-directory -k check checks-final check-sorter-latency check-shares-final check-power check-ir
+	$(MAKE) --no-print-directory -k check checks-final check-sorter-latency check-spill-cases check-shares-final check-power \
+		check-ir
 
 signoff-checks-test: final
 	$(MAKE) --no-print-directory -k check-reset-x-test check-scan-shift-test check-bist-netlist-test \
-		check-sorter-latency-test check-shares-test check-power-test check-ir-test
+		check-sorter-latency-test check-spill-cases-test check-shares-test check-power-test check-ir-test

@@ -7,7 +7,8 @@ chunk builder, the spill buffer and the batch rules, and was reviewed again in t
 the requirements and the specification in hand. That review gave cases C1 to C11. A third review,
 of the landing cache that the workload run called for, gave C12 to C19. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow run that covers it. Runs are
-named as in the testbench (``test=NAME``). Whether a run passes is recorded in runs/, not here.
+named as in the testbench (``test=NAME``), and the directed cases of the spill manager by their make
+target and vertex. Whether a run passes is recorded in runs/, not here.
 
 .. list-table::
    :header-rows: 1
@@ -214,23 +215,29 @@ named as in the testbench (``test=NAME``). Whether a run passes is recorded in r
        landed between its two read cycles twice, or free it, and a drain can start while a triggered
        compaction has not yet issued.
      - high
-     - Not settled in the specification. The random unit runs of the spill manager (400 seeds) and the
-       spill runs of the testbench found no lost or doubled sum. Listed as open.
-     - ``spill_few``, ``spill_distinct``, ``spill_capacity``
+     - None in the design. A compaction takes its word set when it starts, and a word landed later lies
+       outside the set, so it is neither read nor freed. The drain waits for every compaction that has
+       started, and a bucket only marked for compaction passes whole as a drain pass instead. The
+       specification now says so.
+     - ``check-spill-cases`` (``read_window``, ``drain_marked``, ``drain_held``), ``spill_few``,
+       ``spill_distinct``, ``spill_capacity``
    * - C14
      - A pair that waits for a compaction which covered only part of the bucket can be flagged as an
        overflow with 11 distinct communities, so the outcome would depend on timing.
      - medium
-     - The rule decides overflow only when the bucket holds 15 or more distinct communities, which
-       needs a compaction of every used word. The model and the spill runs agree on every overflow
-       seen. Listed as open until a directed test orders the arrivals this way.
-     - ``spill_capacity``
+     - None in the design. Overflow is decided only on a result of 15 or more pairs, which needs a
+       compaction of all eight words. A pair that waits on a partial compaction tries again after its
+       write-back and then starts a compaction of the whole bucket. The specification now says so.
+     - ``check-spill-cases`` (``partial``, ``partial_spaced``, ``overflow``, ``overflow_spaced``),
+       ``spill_capacity``
    * - C15
      - A bucket of seven or more distinct communities keeps four or more words after compaction, so a
        trigger at four used words compacts it again and again.
      - medium
-     - None yet. It costs free chunk cycles and macro reads, not results. Listed as open.
-     - ``spill_distinct``
+     - None in the design. The specification states the cost, which is free chunk cycles and macro
+       reads and never a result. With seven communities in one bucket, 28 landing writes gave 9
+       compactions, and with fourteen, 70 writes gave 61.
+     - ``check-spill-cases`` (``recompaction``, ``partial``), ``spill_distinct``
    * - C16
      - The line rate of a spilled vertex of four communities or fewer rests on a landing rate that the
        specification does not state.
@@ -249,8 +256,9 @@ named as in the testbench (``test=NAME``). Whether a run passes is recorded in r
      - Landing writes outrank bucket reads, so a compaction can wait while the landing stage writes
        every cycle.
      - medium
-     - None yet. A waiting pair stops the landing stage, which frees the macros. Listed as open.
-     -
+     - None in the design. The specification states the port order and the bound of the wait, which
+       costs cycles only. 60 pairs to fresh buckets held a compaction's read of macro 0 for 60 cycles.
+     - ``check-spill-cases`` (``starved``)
    * - C19
      - Each spilled vertex costs about 24 cycles of stalled input after its last piece, and
        ``STALL_CYCLES`` counted a landing stall that no longer exists.

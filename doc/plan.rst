@@ -281,7 +281,8 @@ community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
 * A bucket whose used words reach four is compacted: its words are read and sent as one chunk through
   a free chunk slot, and the reduced pairs are written back over the words that were read. Pairs that
   arrive meanwhile go to other free words of the bucket. A pair whose bucket has no free word waits
-  for the compaction, and starts one if none is in flight.
+  for the compaction, and starts one if none is in flight. The timing rules are given under
+  compaction and drain timing below.
 * A bucket always passes whole through one chunk, so equal communities are always summed.
 * A vertex of exactly W records is whole in one fresh chunk. Only a degree of W + 1 or more spills.
 * The vertex overflows when a word must be written to a bucket that already holds 15 or more
@@ -289,11 +290,10 @@ community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
   bucket of 14 or fewer always has a free word once compacted. So the outcome depends only on the
   sequence of pairs, not on when compactions happen. The vertex's remaining pairs are dropped and it
   gets an overflow result.
-* When the last piece's pairs have landed, the cache is flushed and no compaction is in flight, every
-  bucket in use passes
-  once more as a drain pass, and its reduced pairs go to the candidate queue as the vertex's final
-  candidates. A drain-end chunk then closes the vertex. The buckets are then empty and the next spilled
-  vertex may start.
+* When the last piece's pairs have landed, the cache is flushed and every compaction that has started
+  has written back, every bucket in use passes once more as a drain pass, and its reduced pairs go to
+  the candidate queue as the vertex's final candidates. A drain-end chunk then closes the vertex. The
+  buckets are then empty and the next spilled vertex may start.
 
 The capacity therefore depends on how the communities spread over the buckets, not only on their
 number. The reference model gives the share of spilled vertices that overflow, each community once,
@@ -332,6 +332,65 @@ The candidate queue stalls the chunk builder, sorter and reducer through their c
 it could not take two more chunks. The stall is registered, so the two chunks of margin cover the chunk
 in the reducer's last stage and the one that the stall's own cycle lets through. The queue drains
 through the gain stage whatever the spill buffer does.
+
+Compaction and drain timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A landing write that leaves its bucket with four or more used words marks that bucket for compaction,
+unless another bucket is marked or a compaction of this bucket is in flight. The marked bucket's
+compaction starts when no compaction or drain pass is being read or offered and fewer than two
+compactions are in flight. A pair whose bucket has all eight words used starts a compaction of its
+bucket under the same conditions once no compaction of that bucket is in flight, and it goes ahead of
+a marked bucket. Compaction results return in the order in which the compactions started.
+
+A compaction takes its word set in the cycle in which it starts. The set contains the words of the
+bucket that are used at the start of that cycle. The compaction reads exactly these words, writes its
+reduced pairs two to a word over the lowest of them, and frees the rest of the set with its last
+write. A landing write in the start cycle or later goes to a word outside the set, and that word is
+neither read, overwritten nor freed by the compaction. Every pair is therefore counted exactly once,
+however landing writes fall between the compaction's reads.
+
+Each macro has one port. Its users are served in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Access
+     - Rule
+   * - 1
+     - write-back of a compaction
+     - one word a cycle, never delayed
+   * - 2
+     - landing write
+     - the lowest free word of the pair's bucket that lies outside the macro being written back
+   * - 3
+     - read of a compaction or drain pass
+     - in each macro the word of the lower address first, then the word of the upper address
+
+A read waits for as long as landing writes keep to its macro. This happens when consecutive pairs go to
+buckets with the same number of used words, for example fresh buckets, which all land in word 0 of
+macro 0. The wait costs cycles and never changes a sum. No other compaction can start while a
+compaction waits for its reads, so the landing stage runs out of pairs or of free words. In the latter
+case a pair finds its bucket full and waits, which stops the landing stage and leaves the macros to
+the reads.
+
+A compaction that reads seven or more distinct communities writes back four or more words, so the
+next landing write to its bucket marks the bucket again. A bucket of seven or more communities is
+therefore compacted after nearly every landing write that it receives. This costs free chunk slots and macro reads, and it slows a vertex whose pairs
+crowd into one bucket, but it does not change its results.
+
+Overflow is decided on compaction results. The vertex overflows when a compaction result of 15 or more
+pairs returns for the bucket of the next pair to be written. Only a compaction of all eight words
+can return 15 pairs. A pair that waits on a compaction of part of its bucket tries again after that
+compaction's write-back, and starts a compaction of all eight words if the bucket is still full. The
+outcome is therefore the one that the overflow rule gives for the pair sequence, whenever the
+compactions happen.
+
+The drain waits until every compaction that has started has written back. A compaction has started
+once it has taken its word set, also while its reads wait or its chunk waits for a free chunk slot. A
+bucket that is marked but whose compaction has not started when the drain begins is not compacted.
+Its mark is dropped, and the bucket passes whole as a drain pass like every other bucket in use.
 
 Gain stage and results
 ^^^^^^^^^^^^^^^^^^^^^^

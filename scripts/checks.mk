@@ -18,9 +18,9 @@ RUN_SIM = SIM="$(SIM)" python3 scripts/run_sim.py --threads $(CHECK_THREADS)
 	check-sorter-latency check-sorter-latency-test check-shares check-shares-test \
 	check-bist-netlist check-bist-netlist-test
 
-checks: check-reset-x check-scan-shift check-sorter-latency check-shares check-bist-netlist
+checks: check-reset-x check-scan-shift check-sorter-latency check-shares check-bist-netlist check-spill-cases
 checks-test: check-reset-x-test check-scan-shift-test check-sorter-latency-test check-shares-test \
-	check-bist-netlist-test
+	check-bist-netlist-test check-spill-cases-test
 
 # the kit models RVT cells only
 $(CELL_MODELS): scripts/asap7_cells.py

@@ -34,6 +34,28 @@ def reset_removed(args):
     print(f"faulty_copies: {path} has no reset value for mbist_done")
 
 
+def word_set_at_read(args):
+    # a compaction adds the words that land in its bucket while it reads, but writes back over the
+    # words of its start
+    os.makedirs(args.out, exist_ok=True)
+    for name in os.listdir(args.rtl):
+        if name.endswith(".sv"):
+            shutil.copy(os.path.join(args.rtl, name), args.out)
+    path = os.path.join(args.out, "spill_manager.sv")
+    with open(path) as handle:
+        text = handle.read()
+    text = replace_once(text, r"^(\s*)pending_q <= pending_q & ~read_clear;\n",
+                        r"\1if (job_q & ~job_drain_q & ~offer_q) begin\n"
+                        r"\1  job_mask_q <= job_mask_q | used[job_bucket_q];\n"
+                        r"\1  pending_q <= (pending_q | (used[job_bucket_q] & ~job_mask_q)) & ~read_clear;\n"
+                        r"\1end else begin\n"
+                        r"\1  pending_q <= pending_q & ~read_clear;\n"
+                        r"\1end\n", "pending words")
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"faulty_copies: {path} takes a compaction's words at its reads")
+
+
 def recorded_chains(path):
     chains = {}
     chain = None
@@ -144,6 +166,11 @@ def main():
     command.add_argument("--rtl", default="rtl")
     command.add_argument("--out", required=True)
     command.set_defaults(run=reset_removed)
+
+    command = commands.add_parser("word-set-at-read")
+    command.add_argument("--rtl", default="rtl")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=word_set_at_read)
 
     command = commands.add_parser("scan-link")
     command.add_argument("--kind", choices=["cut", "swap"], required=True)

@@ -106,11 +106,12 @@ def def_fault(args):
     with open(args.def_file) as handle:
         text = handle.read()
 
-    # SLVT inverters
-    text, count = re.subn(r"^(    - \S+ INV\w*)_ASAP7_75t_R ", r"\1_ASAP7_75t_SL ", text, flags=re.M)
+    # SLVT inverters, buffers and simple gates, enough to pass the share's limit at any size
+    text, count = re.subn(r"^(    - \S+ (?:INV|BUF|AND|NAND|OR|NOR|XOR|XNOR)\w*)_ASAP7_75t_R ", r"\1_ASAP7_75t_SL ",
+                          text, flags=re.M)
     if count == 0:
-        raise CopyError("no RVT inverters found")
-    print(f"faulty_copies: {count} RVT inverters made SLVT")
+        raise CopyError("no RVT inverters, buffers or simple gates found")
+    print(f"faulty_copies: {count} RVT inverters, buffers and simple gates made SLVT")
 
     # a tenth of the flops on the clock port, past their gates
     flops = re.findall(r"^    - (\S+) (?:SDFH|DFFHQN)\w* ", text, flags=re.M)

@@ -161,11 +161,11 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 48,696 (design area)
      - commit 5f508a5, W = 16
    * - signoff_whole (signoff_whole.rst)
-     - sign-off, stopped in DRC
+     - whole sign-off, SIGNOFF PASS
      - +12.7 (slow), +169.7 (fast)
      - 0
      - +24.0 (slow), +9.4 (fast)
      - 0
-     - passed in a run of its own
+     - 0 in 208 windows
      - 99,941 (die_area_um2)
-     - commit 5f508a5, W = 16
+     - layout rebuilt at commit 0c0d8ce, the same as 5f508a5's, W = 16

@@ -9,7 +9,8 @@ degree above 16.
 
 ![routed layout](runs/sra_routed.png)
 
-The picture is the routed layout of commit 5f508a5 (`make picture`).
+The picture is the routed layout of commit 5f508a5 (`make picture`). `make final` at commit 0c0d8ce
+rebuilt the same layout from a clean build folder, and that layout is signed off.
 
 ## RTL freeze
 
@@ -24,9 +25,10 @@ needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout figures come from the flow of commit 5f508a5 and sign-off figures from the whole sign-off run
-of that layout (runs/signoff_whole.rst); other runs are named in the last column and recorded in
-[runs/runs.rst](runs/runs.rst).
+Sign-off figures come from the whole sign-off run of the layout rebuilt at commit 0c0d8ce, which
+ended SIGNOFF PASS (runs/signoff_whole.rst, runs/signoff.csv). Layout figures come from the flow of
+commit 5f508a5, which the rebuild matched to the tenth of a picosecond. Other runs are named in the
+last column and recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,40 +45,44 @@ of that layout (runs/signoff_whole.rst); other runs are named in the last column
 | idle and quarter-load power | 15% and 40% of full load | 3.4% and 31.8% of 103.1 mW | `make check-power` |
 | no SRAM enabled while idle | none | 0 of 20 macros clocked or enabled | `make check-power` |
 | static IR drop at 1.25 x full load | 3% per rail | VDD 1.54%, VSS 1.26% | `make check-ir` |
-| static IR drop at full load, sign-off | 2.4% per rail | passed (the VDD solve of the run read 9.55 mV, 1.36%) | signoff_whole |
-| DRC, kit deck | no class of error beyond a stock block's | passed (208 of 1036 windows) | signoff_whole, DRC run alone |
+| static IR drop at full load, sign-off | 2.4% per rail | 9.55 mV, 1.36% | signoff_whole |
+| DRC, kit deck | no class of error beyond a stock block's | 0 in 208 of 1,036 windows | signoff_whole |
 | coverage | 90% of lines and branches | 99.9% and 99.1% | sign-off coverage, CI |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, CI |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (27 of 30 in signoff_whole, before the faulty macro models) | sign-off mutants in the CI run of commit f66d62b |
 | cells | about 85,000 placed | 182,659 synthesized, 227,331 routed (open) | route_nibble |
 
 ## What is closed and what is open
 
-The design is not signed off. The whole sign-off run of the routed layout of commit 5f508a5 could
-not finish its DRC step in the session, so it reached no verdict and wrote no record
-(runs/signoff_whole.rst). Of the checks it finished, all passed but rtl: slack in both modes at SS,
-TT and FF (setup +12.7 ps at SS, hold +9.4 ps at FF), electrical, corners, parasitics, equivalence
-with the synthesized netlist, crossings, structure, placement, grid, macros, bench, gate-level
-simulation of both netlists, coverage, power, IR drop and LVS. The rtl check paired twelve register
-bits that synthesis had moved with nothing; they are now listed with their reason, and a run
-of the rtl check alone with that list had not ended when this was written. DRC, run on its own on the
-same layout, passed.
+The design is signed off. The whole sign-off run of the routed layout, in both modes at SS, TT and
+FF, ended SIGNOFF PASS with 28 checks passed and none pending (runs/signoff_whole.rst). It took 2 h 48
+min on 12 cores, most of it in the timing audit, which searches from each port in turn.
 
-Closed, besides those checks: the specification, interface manual and design reviews (doc/), the
+Closed, besides the sign-off: the specification, interface manual and design reviews (doc/), the
 reference model and its 36 tests, the full RTL at W = 16 under RTL freeze, the testbench of twelve
-runs, the mutant check, the constraints of both modes, a proof by equivalence checking of the
-synthesized and of the routed netlist against the RTL, and a layout flow to GDS that meets 714 ps and
-hold at both corners by the flow's own extraction with no routing overflow and no router marker. The
-project's own checks all pass on the routed layout (`make signoff-checks`): scan shift through all 32
-chains, the four-state reset simulation, memory BIST of all 20 macros, power at three loads, static
-IR drop at 1.25 times full load, SLVT share, gated flops, sorter latency and the floorplan. Each of
-them has a test target that shows it failing on a bad input.
+runs, the directed cases of the spill manager's landing cache, compaction and drain, the mutant
+check, the constraints of both modes, a proof by equivalence checking of the synthesized and of the
+routed netlist against the RTL, and a layout flow to GDS that meets 714 ps and hold at both corners
+by the flow's own extraction with no routing overflow and no router marker. The project's own checks
+all pass on the routed layout (`make signoff-checks`): scan shift through all 32 chains, the
+four-state reset simulation, memory BIST of all 20 macros, power at three loads, static IR drop at
+1.25 times full load, SLVT share, gated flops, sorter latency, the spill cases and the floorplan.
+Each of them has a test target that shows it failing on a bad input.
 
-Open, each in [signoff/pending](signoff/pending) with its figure: the whole sign-off run has no verdict
-(`signoff_run`); the design has about twice the planned cells (`cells`), above the 110,000 at which
-the specification expects a whole sign-off run to fit this machine, though this run did fit; the cells
-start at 56.52% of the outline fixed at freeze against the planned 56% (`start_utilization`); and
-four cases of the last design review are not settled in the specification (`review_spill`). Six
-mutants survive the bench, each with its reason in runs/mutants.rst.
+Open, each in [signoff/pending](signoff/pending) with its figure, are two of the project's own
+targets that the sign-off does not judge: the design has about twice the planned cells (`cells`),
+above the 110,000 at which the specification expects a whole sign-off run to fit this machine,
+though this run did fit in 39.6 GB; and the cells start at 56.52% of the outline fixed at freeze
+against the planned 56% (`start_utilization`). Four mutants survive the bench, each with its reason
+in runs/mutants.rst.
+
+Since the signed-off run, two commits changed only verification files: 3f69647 injects faults into
+the macros' simulation models so that `csr_bist` checks BIST_RESULT bit by bit, and f66d62b adds the
+directed spill cases and settles review cases C13 to C15 and C18 in the specification. Neither
+touches the RTL, constraints or layout. At commit f66d62b, on the signed-off layout, `signoff run
+--only bench,coverage,mutants,gatesim,macros,power,ir` passed, and so did `make signoff-checks`. Of
+`make signoff-checks-test`, every test failed its faulty input as it should but the shares check's:
+its copy with SLVT inverters reached only 22.07% against the 25% limit on this layout. Commit eb5a405
+makes buffers and simple gates SLVT as well, and the copy then read 29.93% and failed.
 
 ## Use
 
@@ -85,8 +91,8 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
 [tools/README.rst](tools/README.rst) for synthesis, layout, simulation and equivalence.
 
     make ci          # the test command: model tests, sign-off lock, design, bench, coverage and
-                     # mutants, the flow to GDS with its gates, floorplan check, the proofs of the
-                     # synthesized and the routed netlist, early sign-off
+                     # mutants, the spill cases, the flow to GDS with its gates, floorplan check, the
+                     # proofs of the synthesized and the routed netlist, early sign-off
     make synth       # synthesized netlist in build/synth/
     make place       # floorplan and placement in build/pnr/
     make final       # clock tree, routing and GDS; make route-gate checks the result
@@ -96,9 +102,10 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 41 minutes on 4 threads from a clean checkout of commit edb5b79.
-`make signoff` runs outside CI. Its sign-off run on 3 cores had not finished DRC after two and a half
-hours, while DRC alone on 10 cores took 41 minutes. Of the own checks, the scan shift through the
+committed files. `make ci` took 22 minutes on 4 threads from a clean checkout of commit f66d62b,
+with an empty HOME.
+`make signoff` runs outside CI. Its sign-off run takes 12 cores (`SIGNOFF_CORES`) and took 2 h 48 min,
+with up to 39.6 GB of memory in use, so it runs alone. Of the own checks, the scan shift through the
 routed netlist took 9.4 minutes, the IR analysis 10.6 and the power check 4.6.
 
 ## Layout of the repository

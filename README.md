@@ -102,7 +102,7 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 22 minutes on 4 threads from a clean checkout of commit f66d62b,
+committed files. `make ci` took 20 minutes on 4 threads from a clean checkout of commit de85e56,
 with an empty HOME.
 `make signoff` runs outside CI. Its sign-off run takes 12 cores (`SIGNOFF_CORES`) and took 2 h 48 min,
 with up to 39.6 GB of memory in use, so it runs alone. Of the own checks, the scan shift through the

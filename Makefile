@@ -169,4 +169,5 @@ include scripts/checks.mk
 include scripts/spill_cases.mk
 include scripts/power.mk
 include scripts/ir.mk
+include flow/handoff.mk
 include signoff.mk

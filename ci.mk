@@ -15,12 +15,13 @@ ci-function:
 	signoff run signoff/sra.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 	$(MAKE) --no-print-directory check-spill-cases check-spill-cases-test
 
-# full-size flow to GDS, its gates on the pending list, the floorplan check, and the proofs of the
-# synthesized and the routed netlist
+# full-size flow to GDS, its gates on the pending list, the floorplan check, the hand-off views held
+# to the layout, and the proofs of the synthesized and the routed netlist
 ci-flow: final
 	python3 scripts/flow_gate.py $(REPORTS)/3_place_timing.rpt --stage place
 	python3 scripts/flow_gate.py $(REPORTS)/6_final_timing.rpt --stage route
 	$(MAKE) --no-print-directory check check-test
+	$(MAKE) --no-print-directory check-views check-views-test
 	$(MAKE) --no-print-directory equiv equiv-final
 
 ci-early: place

@@ -1,4 +1,4 @@
-# whole sign-off of the routed design, then the project's own checks on it
+# whole sign-off of the routed design, then the project's own checks on it and on the hand-off views
 # a whole run needs most of the machine's memory (39 GB at its peak on 12 cores), so it runs alone
 SIGNOFF_CORES ?= 12
 SIGNOFF_WHOLE := $(SIGNOFF_OUT)/sra
@@ -17,8 +17,9 @@ signoff-run: $(SIGNOFF_FILES) $(NETLIST)
 
 signoff-checks: final
 	$(MAKE) --no-print-directory -k check checks-final check-sorter-latency check-spill-cases check-shares-final check-power \
-		check-ir
+		check-ir check-views
 
 signoff-checks-test: final
 	$(MAKE) --no-print-directory -k check-reset-x-test check-scan-shift-test check-bist-netlist-test \
-		check-sorter-latency-test check-spill-cases-test check-shares-test check-power-test check-ir-test
+		check-sorter-latency-test check-spill-cases-test check-shares-test check-power-test check-ir-test \
+		check-views-test

@@ -5,6 +5,52 @@ The accumulator is handed to chip integration as one flat hard block, ``sra``, w
 Liberty views, netlist, SPEF and SDC. The chip places eight copies, each beside its gather engine,
 which sits in the block's north-east notch.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into ``build/handoff/``, and ``make
+check-views`` holds them to the layout. ``MANIFEST`` there lists their SHA-256 sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``sra.gds``
+     - the layout, cells and macros merged
+   * - ``sra.lef``
+     - abstract: the bounding box of the L as its size, every signal pin on the outline's edge, the
+       supply straps on M9 as pins ``VDD`` and ``VSS``, and obstructions on every layer over the L
+       only, so the notch stays free
+   * - ``sra.v``, ``sra.pg.v``
+     - the routed netlist, without and with the supply connections
+   * - ``sra.spef``
+     - parasitics extracted by the layout flow from the routed wires, one extraction for all corners
+   * - ``sra_func.sdc``, ``sra_shift.sdc``
+     - the block's constraints of each mode, with the port budgets below; they take the mean clock
+       arrival from the sign-off command's SDC helper
+   * - ``sra_MODE_CORNER.lib``
+     - timing views of the modes ``func`` and ``shift`` at SS, TT and FF, one cell ``sra``
+
+Each timing view comes from a session of its own that holds one corner only, and from the mode's
+constraints without driving cells, loads, clock uncertainty and port budgets: the chip gives those at
+its own level. The views carry the clock tree's insertion delay in their arcs, so the chip times the
+block with a propagated clock to its ``clk`` pin. In ``func`` the register clock ``csr_clk`` is made
+inside the block, and the ``csr_*`` ports' checks and arcs in the view refer to ``clk``.
+
+The views' setup and hold checks at the inputs include the block's derates (5% on cells and wires,
+10% on the macros), but the layout flow's view writer, ``write_timing_model``, leaves the derates out
+of the clock-to-output and clock tree arcs. Time every ``sra`` instance with the chip's cell derate of
+5% early and late (``set_timing_derate -cell_delay``), which restores them; a derate on timing
+checks must not be applied to it. With that derate, ``make check-views`` found every port's worst
+setup and hold slack in a top holding the view alone within 0.73 ps of the flat routed block's, in
+both modes at all three corners (runs/views.rst); without it, the outputs' setup and hold slack read up to
+26.6 ps too high at SS.
+
+The macros have typical timing views only, so every view's timing through a macro is an estimate.
+``sra.lef`` keeps the bounding box as its size: a placer that blocks a macro's whole box needs the
+notch opened for the gather engine by hand.
+
 Clocks
 ------
 

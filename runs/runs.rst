@@ -169,3 +169,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0 in 208 windows
      - 99,941 (die_area_um2)
      - layout rebuilt at commit 0c0d8ce, the same as 5f508a5's, W = 16
+   * - views (views.rst)
+     - hand-off views of the signed-off layout
+     - view within 0.73 ps of flat at every port
+     -
+     - view within 0.01 ps of flat at every port
+     -
+     -
+     -
+     - layout rebuilt at commit 0c0d8ce, the same as 5f508a5's

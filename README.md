@@ -50,6 +50,7 @@ last column and recorded in [runs/runs.rst](runs/runs.rst).
 | coverage | 90% of lines and branches | 99.9% and 99.1% | sign-off coverage, CI |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (27 of 30 in signoff_whole, before the faulty macro models) | sign-off mutants in the CI run of commit f66d62b |
 | cells | about 85,000 placed | 182,659 synthesized, 227,331 routed (open) | route_nibble |
+| hand-off views against the routed layout | every port's slack as flat | within 0.73 ps, both modes at SS, TT and FF | views |
 
 ## What is closed and what is open
 
@@ -60,12 +61,14 @@ min on 12 cores, most of it in the timing audit, which searches from each port i
 Closed, besides the sign-off: the specification, interface manual and design reviews (doc/), the
 reference model and its 36 tests, the full RTL at W = 16 under RTL freeze, the testbench of twelve
 runs, the directed cases of the spill manager's landing cache, compaction and drain, the mutant
-check, the constraints of both modes, a proof by equivalence checking of the synthesized and of the
-routed netlist against the RTL, and a layout flow to GDS that meets 714 ps and hold at both corners
+check, the hand-off views (GDS, LEF, Liberty of both modes at SS, TT and FF, netlists, SPEF and
+SDC) held to the routed layout, the constraints of both modes, a proof by equivalence checking of
+the synthesized and of the routed netlist against the RTL, and a layout flow to GDS that meets 714 ps and hold at both corners
 by the flow's own extraction with no routing overflow and no router marker. The project's own checks
 all pass on the routed layout (`make signoff-checks`): scan shift through all 32 chains, the
 four-state reset simulation, memory BIST of all 20 macros, power at three loads, static IR drop at
-1.25 times full load, SLVT share, gated flops, sorter latency, the spill cases and the floorplan.
+1.25 times full load, SLVT share, gated flops, sorter latency, the spill cases, the floorplan and
+the hand-off views.
 Each of them has a test target that shows it failing on a bad input.
 
 Open, each in [signoff/pending](signoff/pending) with its figure, are two of the project's own
@@ -73,7 +76,10 @@ targets that the sign-off does not judge: the design has about twice the planned
 above the 110,000 at which the specification expects a whole sign-off run to fit this machine,
 though this run did fit in 39.6 GB; and the cells start at 56.52% of the outline fixed at freeze
 against the planned 56% (`start_utilization`). Four mutants survive the bench, each with its reason
-in runs/mutants.rst.
+in runs/mutants.rst. The Liberty views leave the block's derates out of their clock-to-output and
+clock tree arcs, as the layout flow's view writer makes them, so the chip must derate each instance
+by 5% to time it as sign-off did (doc/integration.rst); and the LEF's size is the L's bounding box,
+with the notch free of obstructions but inside the box.
 
 Since the signed-off run, two commits changed only verification files: 3f69647 injects faults into
 the macros' simulation models so that `csr_bist` checks BIST_RESULT bit by bit, and f66d62b adds the
@@ -82,7 +88,10 @@ touches the RTL, constraints or layout. At commit f66d62b, on the signed-off lay
 --only bench,coverage,mutants,gatesim,macros,power,ir` passed, and so did `make signoff-checks`. Of
 `make signoff-checks-test`, every test failed its faulty input as it should but the shares check's:
 its copy with SLVT inverters reached only 22.07% against the 25% limit on this layout. Commit eb5a405
-makes buffers and simple gates SLVT as well, and the copy then read 29.93% and failed.
+makes buffers and simple gates SLVT as well, and the copy then read 29.93% and failed. The hand-off
+views came after the run as well: `make handoff check-views check-views-test` on the signed-off
+layout passed (runs/views.rst). They add views and checks of them, and change no RTL, constraints or
+layout.
 
 ## Use
 
@@ -92,13 +101,16 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
 
     make ci          # the test command: model tests, sign-off lock, design, bench, coverage and
                      # mutants, the spill cases, the flow to GDS with its gates, floorplan check, the
-                     # proofs of the synthesized and the routed netlist, early sign-off
+                     # hand-off views and their check, the proofs of the synthesized and the routed
+                     # netlist, early sign-off
     make synth       # synthesized netlist in build/synth/
     make place       # floorplan and placement in build/pnr/
     make final       # clock tree, routing and GDS; make route-gate checks the result
     make signoff     # everything to GDS, the whole sign-off run with its record, then the
                      # project's own checks on the routed layout and their failing tests
     make signoff-checks  # only the project's own checks on the routed layout
+    make handoff     # hand-off views of the routed layout in build/handoff/ (integration notes)
+    make check-views # the views held to the layout: each port's slack in the Liberty view against flat
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
@@ -118,7 +130,7 @@ routed netlist took 9.4 minutes, the IR analysis 10.6 and the power check 4.6.
 | model/ | reference model, case generator and its tests |
 | tests/ | generated testbench cases and the small benches of the project's own checks |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | floorplan, pins, macros, power grid, scan, clock tree and routing scripts |
+| flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing and hand-off view scripts |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | scripts/ | the project's own checks and the CI gates |
 | signoff/ | sign-off configuration, locked limits and the list of open items |

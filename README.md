@@ -74,7 +74,10 @@ Each of them has a test target that shows it failing on a bad input.
 Open, each in [signoff/pending](signoff/pending) with its figure, are two of the project's own
 targets that the sign-off does not judge: the design has about twice the planned cells (`cells`),
 above the 110,000 at which the specification expects a whole sign-off run to fit this machine,
-though this run did fit in 39.6 GB; and the cells start at 56.52% of the outline fixed at freeze
+though this run did fit in 39.6 GB. The sign-off's size check passed, since it reads the locked
+setting `cells = 170000` as the planned count and bars 1.5 times it; the locked file itself calls
+170,000 the ceiling, twice the plan, and the 181,659 synthesized cells (buffers and ties aside) are
+over it. The cells also start at 56.52% of the outline fixed at freeze
 against the planned 56% (`start_utilization`). Four mutants survive the bench, each with its reason
 in runs/mutants.rst. The Liberty views leave the block's derates out of their clock-to-output and
 clock tree arcs, as the layout flow's view writer makes them, so the chip must derate each instance

@@ -96,7 +96,7 @@ check-views: $(HANDOFF)/MANIFEST $(VIEW_SLACKS)
 
 # The check must fail on a fast view that carries the slow corner's delays, the fault of a view
 # written with several corners loaded, and on the abstract as written, whose obstructions cover the
-# notch.
+# notch and every pin.
 check-views-test: $(HANDOFF)/MANIFEST $(VIEW_SLACKS)
 	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE) --skip-port clk \
 		--case func_ff $(VIEWS)/sra_func_ff.flat.txt $(VIEWS)/sra_func_ss.view.txt > $(VIEWS)/slow_in_fast.log; \
@@ -105,6 +105,7 @@ check-views-test: $(HANDOFF)/MANIFEST $(VIEW_SLACKS)
 	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE) --lef $(VIEWS)/sra.raw.lef --def $(FINAL).def \
 		--netlist $(HANDOFF)/sra.v > $(VIEWS)/raw_lef.log; test $$? -eq 1
 	grep -q "reaches outside the die outline" $(VIEWS)/raw_lef.log
-	@echo "check-views-test: the slow view at the fast corner and the obstructed notch were caught"
+	grep -q "is covered by an obstruction on its layer" $(VIEWS)/raw_lef.log
+	@echo "check-views-test: the slow view at the fast corner, the obstructed notch and the covered pins were caught"
 
 .DEFAULT_GOAL := $(handoff_goal)

@@ -7,8 +7,9 @@ in a top that holds one instance of it. Both sessions put every port at the cloc
 must agree within the tolerance, and a port timed in one must be timed in the other.
 
 Abstract: the LEF's size is the die's bounding box, its obstructions lie inside the die outline
-(which has the notch), every signal pin lies on the outline's edge, and the LEF, every Liberty view
-and the netlist name the same signal ports.
+(which has the notch), every signal pin lies on the outline's edge and can be reached from outside
+(no obstruction on its layer over the pin or between it and the edge), and the LEF, every Liberty
+view and the netlist name the same signal ports.
 
 Exit 0: all agree. Exit 1: a difference. Exit 2: an input is missing or can't be read.
 """
@@ -18,9 +19,9 @@ import re
 import sys
 
 sys.path.insert(0, __file__.rsplit("/", 2)[0] + "/flow")
-from lef_outline import die_polygon, slabs  # noqa: E402
+from lef_outline import REACH_UM, die_polygon, nearest_edge_gap, slabs  # noqa: E402
 
-EDGE_UM = 0.5
+EDGE_UM = REACH_UM
 
 
 class Unreadable(Exception):
@@ -231,6 +232,22 @@ def check_abstract(lef_path, def_path, netlist_path, lib_paths, failures):
                                                 for _, rect in pins[name][1])]
     for name in off_edge[:5]:
         failures.append(f"LEF: pin {name} does not lie on the die outline's edge")
+    by_layer = {}
+    for layer, rect in obstructions:
+        by_layer.setdefault(layer, []).append(rect)
+    blocked = []
+    for name in sorted(signal):
+        for layer, rect in pins[name][1]:
+            gap = nearest_edge_gap(rect, polygon, REACH_UM)
+            zones = [rect] + ([gap] if gap else [])
+            if any(min(z[2], o[2]) > max(z[0], o[0]) + 1e-9 and min(z[3], o[3]) > max(z[1], o[1]) + 1e-9
+                   for z in zones for o in by_layer.get(layer, [])):
+                blocked.append(name)
+                break
+    for name in blocked[:5]:
+        failures.append(f"LEF: pin {name} is covered by an obstruction on its layer, or cut off from the edge")
+    if len(blocked) > 5:
+        failures.append(f"LEF: {len(blocked) - 5} more pins are covered or cut off from the edge")
     netlist = netlist_ports(netlist_path, "sra")
     views = {"LEF": signal, "netlist": netlist}
     for path in lib_paths:
@@ -240,7 +257,8 @@ def check_abstract(lef_path, def_path, netlist_path, lib_paths, failures):
             extra = sorted(ports - netlist)[:4]
             missing = sorted(netlist - ports)[:4]
             failures.append(f"{name}: ports differ from the netlist's, extra {extra}, missing {missing}")
-    return (f"abstract: {len(signal)} signal pins and {len(supply)} supply pins, {len(obstructions)} obstructions; "
+    return (f"abstract: {len(signal)} signal pins and {len(supply)} supply pins, {len(obstructions)} obstructions, "
+            f"{len(signal) - len(blocked)} signal pins open to the edge; "
             f"{len(views) - 1} views name the netlist's {len(netlist)} ports")
 
 

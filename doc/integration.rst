@@ -21,7 +21,8 @@ check-views`` holds them to the layout. ``MANIFEST`` there lists their SHA-256 s
    * - ``sra.lef``
      - abstract: the bounding box of the L as its size, every signal pin on the outline's edge, the
        supply straps on M9 as pins ``VDD`` and ``VSS``, and obstructions on every layer over the L
-       only, so the notch stays free
+       only, so the notch stays free, opened at every pin; the notch pins stand 0.1 um back from
+       the edge, and the strip between each and the edge is open at the pin's width
    * - ``sra.v``, ``sra.pg.v``
      - the routed netlist, without and with the supply connections
    * - ``sra.spef``

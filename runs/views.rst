@@ -2,7 +2,7 @@ Hand-off views of the routed layout
 ===================================
 
 ``make handoff check-views check-views-test`` was run on the routed layout rebuilt at commit 0c0d8ce
-(the signed-off one, runs/signoff_whole.rst), from an empty ``build/handoff``. It took 77 s on 4
+(the signed-off one, runs/signoff_whole.rst), from an empty ``build/handoff``. It took 65 s on 4
 threads: one layout session for the abstract and the netlist with supply connections, one for each
 mode and corner for the timing view and the flat slack of every port, and one for each view alone in
 a top of its own.
@@ -22,8 +22,13 @@ passed:
   5% cell derate on the view's instance, which the integration notes now ask for and the view check
   applies, the outputs agree too.
 - The abstract, written with the layers in use blocked, obstructs the die's bounding box on every
-  layer, and so the notch of 146.016 x 123.12 um where the gather engine sits. ``flow/lef_outline.py``
-  clips the obstructions to the die outline from the DEF; 20 rectangles were clipped.
+  layer, and so the notch of 146.016 x 123.12 um where the gather engine sits, and every one of the
+  1,196 signal pins lies under an obstruction on its own layer. The 726 notch pins, which stand
+  0.1 um back from the edge, are also cut off from it. Written with shapes grown to merge instead
+  (bloat factor 10) and clipped, a trial with the same test found 1,122 pins still covered and 680
+  cut off. ``flow/lef_outline.py`` clips the obstructions of the first kind to the die outline from
+  the DEF (20 rectangles) and opens every pin's shapes and, for a notch pin, the strip to the edge at
+  the pin's width.
 
 Result
 ------
@@ -36,7 +41,7 @@ Result
    shift_ss: 2230 port slacks compared, largest difference -0.73 ps setup, -0.01 ps hold (view minus flat)
    shift_tt: 2230 port slacks compared, largest difference -0.46 ps setup, -0.01 ps hold (view minus flat)
    shift_ff: 2230 port slacks compared, largest difference -0.40 ps setup, -0.01 ps hold (view minus flat)
-   abstract: 1196 signal pins and 2 supply pins, 40 obstructions; 7 views name the netlist's 1196 ports
+   abstract: 1196 signal pins and 2 supply pins, 2192 obstructions, 1196 signal pins open to the edge; 7 views name the netlist's 1196 ports
    view check: the views agree with the layout (tolerance 2.0 ps)
 
 Of the 1,196 ports in ``func`` at SS, 1,115 are timed for setup and hold in both sessions and the
@@ -48,7 +53,7 @@ at TT and 479.6 ps at FF.
 
 ``make check-views-test`` saw the check fail on the fast corner's flat slack against the slow view,
 the fault of a view written with several corners loaded, and on the abstract as written, with the
-obstructions over the notch.
+obstructions over the notch and over all 1,196 signal pins.
 
 Not checked: the GDS, netlist and SPEF are copies of the routed layout's, which the sign-off run
 judged; the views are timed with the flow's single extraction, not sign-off's corner parasitics, and

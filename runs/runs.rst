@@ -178,3 +178,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      -
      -
      - layout rebuilt at commit 0c0d8ce, the same as 5f508a5's
+   * - outline_1019 (outline_1019.rst)
+     - GDS, trial outline of 1,019 rows
+     - -13.4
+     - -246.7
+     - +27.6 (slow), +10.1 (fast)
+     - 0
+     - 0 router markers
+     - 55.98% starting utilization
+     - commit ad45f3f

@@ -77,8 +77,10 @@ above the 110,000 at which the specification expects a whole sign-off run to fit
 though this run did fit in 39.6 GB. The sign-off's size check passed, since it reads the locked
 setting `cells = 170000` as the planned count and bars 1.5 times it; the locked file itself calls
 170,000 the ceiling, twice the plan, and the 181,659 synthesized cells (buffers and ties aside) are
-over it. The cells also start at 56.52% of the outline fixed at freeze
-against the planned 56% (`start_utilization`). Four mutants survive the bench, each with its reason
+over it. The cells also start at 56.52% of the outline fixed at freeze, against the planned 56% with
+0.5 points of tolerance (`start_utilization`); an outline sized afresh at 1,019 rows routed 13.4 ps
+short of 714 ps at SS on a record-entry clock gate's enable (runs/outline_1019.rst), so the frozen
+outline stays. Four mutants survive the bench, each with its reason
 in runs/mutants.rst. The Liberty views leave the block's derates out of their clock-to-output and
 clock tree arcs, as the layout flow's view writer makes them, so the chip must derate each instance
 by 5% to time it as sign-off did (doc/integration.rst); and the LEF's size is the L's bounding box,

@@ -61,3 +61,9 @@ macro_mw.fakeram_256x128 = 5.0
 [[retimed]]
 registers = ["u_spill_manager.head_pair_q*"]
 reason = "synthesis moved twelve bits of the spill manager's head pair into the two entries of its pair queue, whose names the netlist keeps; the routed netlist is proved equal to the RTL by equivalence checking with scan_en held low (make equiv-final, in CI)"
+
+# the spill manager's landing FIFO at half its depth keeps the function but not the workload's line
+# rate, which the bench holds to 7.99 records per cycle
+[[fault]]
+patch = "tests/faults/landing_fifo_half.patch"
+fails = "bench:run/test=workload"

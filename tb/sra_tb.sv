@@ -1015,7 +1015,9 @@ module sra_tb;
     stream_run();
     finish_run(1'b1);
     if (failed) return;
-    throughput_figures("records_per_cycle", 1'b0);
+    // the spilled vertices' partial sums take only the slots that fresh input leaves free, so the
+    // workload keeps the line rate (design review C16)
+    throughput_figures("records_per_cycle", 1'b1);
     if (final_counters[C_FREE] == 0) fail("FREE_CHUNKS reads zero, so free_slot_share has no value");
     else begin
       share = real'(final_counters[C_SPILL_CHUNKS]) / real'(final_counters[C_FREE]);

@@ -243,7 +243,8 @@ target and vertex. Whether a run passes is recorded in runs/, not here.
        specification does not state.
      - medium
      - The workload run measures it: 7.99 records per cycle with spilled vertices of one or two
-       communities.
+       communities, and fails below that. With the landing FIFO at four chunks in place of eight
+       it read 6.92 and failed (the sign-off fault ``landing_fifo_half``).
      - ``workload``
    * - C17
      - Pieces that each hold the same five to sixteen communities scan the four-entry cache and miss on

@@ -187,3 +187,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0 router markers
      - 55.98% starting utilization
      - commit ad45f3f
+   * - landing_fifo (landing_fifo.rst)
+     - synthesis and bench, landing FIFO at four chunks
+     -
+     -
+     -
+     -
+     -
+     - 176,635 cells
+     - commit ad45f3f with CHUNKS = 4

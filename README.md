@@ -38,7 +38,7 @@ last column and recorded in [runs/runs.rst](runs/runs.rst).
 | global routing overflow, router markers | none | 0 gcell edges over capacity, 0 markers | route_nibble |
 | sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
 | throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000 | testbench `throughput` |
-| throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload` |
+| throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload`, which fails below 7.99 |
 | SLVT share | at most 25% of cells | 10.0% routed (15.0% synthesized) | `make check-shares-final` |
 | starting utilization | 56% | 56.52% in the outline fixed at freeze (open) | `make check` |
 | flops behind clock gates | at least 92% | 99.89% (51,029 of 51,087) | `make check-shares-final` |
@@ -96,7 +96,10 @@ its copy with SLVT inverters reached only 22.07% against the 25% limit on this l
 makes buffers and simple gates SLVT as well, and the copy then read 29.93% and failed. The hand-off
 views came after the run as well: `make handoff check-views check-views-test` on the signed-off
 layout passed (runs/views.rst). They add views and checks of them, and change no RTL, constraints or
-layout.
+layout. Last, the bench's `workload` run, which had only reported its throughput, now fails below
+7.99 records per cycle, and the sign-off configuration plants a fault that halves the spill
+manager's landing FIFO: `signoff run --only bench,faults` passed, the bench at 7.9922 and the fault
+caught by the `workload` run at 6.92, at commit 6ef747e (runs/landing_fifo.rst).
 
 ## Use
 

@@ -48,6 +48,11 @@ setup and hold slack in a top holding the view alone within 0.73 ps of the flat 
 both modes at all three corners (runs/views.rst); without it, the outputs' setup and hold slack read up to
 26.6 ps too high at SS.
 
+Both modes hold ``scan_en`` constant, low in ``func`` and high in ``shift``, so neither view times it,
+and neither has arcs for the unread inputs (``csr_wdata[31:8]``, ``csr_wstrb``, ``desc_tdata[47:0]``)
+or the constant outputs (``csr_bresp[0]``, ``csr_rresp``). The chip switches ``scan_en`` with the
+clock stopped or slow, as the shift mode assumes.
+
 The macros have typical timing views only, so every view's timing through a macro is an estimate.
 ``sra.lef`` keeps the bounding box as its size: a placer that blocks a macro's whole box needs the
 notch opened for the gather engine by hand.

@@ -17,11 +17,11 @@ rebuilt the same layout from a clean build folder, and that layout is signed off
 The RTL was frozen at commit 31bd0c4, with the outline fixed at 1,014 rows: 365.04 x 273.78 um less
 a notch of 146.016 x 123.12 um. The sign-off placement report gives die_area_um2 = 99,941, the
 rectangle of the die with the notch counted (`signoff run --only placement` on the layout of commit
-5f508a5); the L-shaped die itself is 81,963 um2 and its core 79,222 um2. Two RTL changes followed, each with its reason:
-46e20b3 clears the vertex-table wrappers' BIST mismatch flags in reset (the BIST simulation of the
-routed netlist read mbist_fail unknown), and 40bcb1d splits the gain lanes' products into nibbles
-(the routed design missed 714 ps by 69 ps on them, runs/route_freeze.rst). Any further RTL change
-needs a reason from a report, a review or a failing test.
+5f508a5); the L-shaped die itself is 81,963 um2 and its core 79,222 um2. Two RTL changes followed,
+each with its reason: 46e20b3 clears the vertex-table wrappers' BIST mismatch flags in reset (the
+BIST simulation of the routed netlist read mbist_fail unknown), and 40bcb1d splits the gain lanes'
+products into nibbles (the routed design missed 714 ps by 69 ps on them, runs/route_freeze.rst). Any
+further RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 

@@ -48,7 +48,7 @@ last column and recorded in [runs/runs.rst](runs/runs.rst).
 | static IR drop at full load, sign-off | 2.4% per rail | 9.55 mV, 1.36% | signoff_whole |
 | DRC, kit deck | no class of error beyond a stock block's | 0 in 208 of 1,036 windows | signoff_whole |
 | coverage | 90% of lines and branches | 99.9% and 99.1% | sign-off coverage, CI |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (27 of 30 in signoff_whole, before the faulty macro models) | sign-off mutants in the CI run of commit f66d62b |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (27 of 30 in signoff_whole, before the faulty macro models) | sign-off mutants in the CI runs of commits f66d62b and 441d48d |
 | cells | about 85,000 placed | 182,659 synthesized, 227,331 routed (open) | route_nibble |
 | hand-off views against the routed layout | every port's slack as flat | within 0.73 ps, both modes at SS, TT and FF | views |
 
@@ -122,7 +122,7 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 20 minutes on 4 threads from a clean checkout of commit de85e56,
+committed files. `make ci` took 22 minutes on 4 threads from a clean checkout of commit 441d48d,
 with an empty HOME.
 `make signoff` runs outside CI. Its sign-off run takes 12 cores (`SIGNOFF_CORES`) and took 2 h 48 min,
 with up to 39.6 GB of memory in use, so it runs alone. Of the own checks, the scan shift through the

@@ -87,3 +87,45 @@ outputs, 2,482 of the rtl check's 155,313 compare points rest on 20,000 random c
 shift was not searched for crossings. The scan chains, the four-state reset, memory BIST, power at
 three loads and IR drop at 1.25 times full load are the project's own checks (``make
 signoff-checks``).
+
+A second whole run, at commit 0e3efc5
+-------------------------------------
+
+The same layout, rebuilt by ``make final`` from a clean build folder with ``make route-gate`` giving
+the same figures (+11.7 ps setup, +24.5 / +10.1 ps hold), went through ``make signoff-run`` again at
+commit 0e3efc5, which adds the hand-off views, the bounded ``workload`` run and the planted fault of
+the landing FIFO. It started at 11:27 and was stopped at 15:12, before its verdict, when the session
+that ran it had to end. Every check that had finished passed, with the same figures where the log
+gives them:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 149 s
+   PASS  design       14 of 14 items passed, 188 s
+   PASS  bench        15 of 15 items passed, 192 s
+   PASS  placement    4 of 4 items passed, 218 s
+   PASS  structure    7 of 7 items passed, 261 s
+   PASS  grid         7 of 7 items passed, 295 s
+   PASS  coverage     3 of 3 items passed, 406 s
+   PASS  mutants      2 of 2 items passed, 634 s
+   PASS  crossings    2 of 2 items passed, 740 s
+   PASS  equiv        6 of 6 items passed, 882 s
+   PASS  gatesim      24 of 24 items passed, 1728 s
+   PASS  electrical   13 of 13 items passed, 3095 s
+   PASS  parasitics   3 of 3 items passed, 3110 s
+   PASS  slack        36 of 36 items passed, 3135 s
+   PASS  corners      11 of 11 items passed, 3142 s
+   PASS  macros       11 of 11 items passed, 3156 s
+   PASS  drc          3 of 3 items passed, 3382 s
+   PASS  power        3 of 3 items passed, 4583 s
+   PASS  ir           2 of 2 items passed, 5126 s
+   PASS  rtl          7 of 7 items passed, 5255 s
+
+Not finished, so not judged by this run: lvs, exceptions, clocks, constrained, sdc, routing, faults
+and goals. The timing audits of both modes had run 2 h 53 min when the run was stopped, against
+about 2 h in the first run; lvs had not reported either. The faults check had passed alone
+(``signoff run --only bench,faults`` at commit 6ef747e, runs/landing_fifo.rst). runs/signoff.csv is
+still the record of the first run, since this one did not reach its end. Memory in use peaked at
+38.3 GB. The sign-off of the layout rests on the first run; a whole run at the current commit is
+still to be completed.

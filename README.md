@@ -100,6 +100,10 @@ layout. Last, the bench's `workload` run, which had only reported its throughput
 7.99 records per cycle, and the sign-off configuration plants a fault that halves the spill
 manager's landing FIFO: `signoff run --only bench,faults` passed, the bench at 7.9922 and the fault
 caught by the `workload` run at 6.92, at commit 6ef747e (runs/landing_fifo.rst).
+A second whole run at commit 0e3efc5, on the same layout rebuilt from a clean build folder,
+passed all 21 checks that it finished but was stopped before its timing audit, lvs, routing and
+faults checks ended, so it gave no verdict (runs/signoff_whole.rst); a whole run at the current
+commit is still open.
 
 ## Use
 

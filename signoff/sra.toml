@@ -1,9 +1,9 @@
 include = ["signoff/sra.limits.toml", "flow/power_sources.toml"]
-# A whole run of about 230,000 cells outlasts the default time-outs. Every tool of the whole run of
-# commit 5f508a5 on 12 cores but the timing audit ended within 95 minutes of the run's start; the
-# audit searches from each port in turn and needs several hours at this size (runs/signoff_whole.rst),
-# so three times the default lets the run reach its verdict within a working session.
-patience = 3
+# A whole run of about 230,000 cells outlasts the default time-outs. The timing audit searches from
+# each port in turn: 122 minutes per mode in the whole run at commit 0c0d8ce, but 173 minutes and not
+# yet done in the run at commit 0e3efc5, in which every tool took about 1.9 times as long
+# (runs/signoff_whole.rst). Five times the default, 300 minutes per tool, leaves room for that.
+patience = 5
 design = "design.json"
 
 [files]

@@ -161,14 +161,14 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 48,696 (design area)
      - commit 5f508a5, W = 16
    * - signoff_whole (signoff_whole.rst)
-     - whole sign-off, SIGNOFF PASS
+     - whole sign-off, SIGNOFF PASS at commit 8014458 (29 checks) and at 0c0d8ce (28)
      - +12.7 (slow), +169.7 (fast)
      - 0
      - +24.0 (slow), +9.4 (fast)
      - 0
      - 0 in 208 windows
      - 99,941 (die_area_um2)
-     - layout rebuilt at commit 0c0d8ce, the same as 5f508a5's, W = 16
+     - layout rebuilt at commits 0c0d8ce and 8014458, the same as 5f508a5's, W = 16
    * - views (views.rst)
      - hand-off views of the signed-off layout
      - view within 0.73 ps of flat at every port

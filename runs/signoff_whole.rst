@@ -1,46 +1,51 @@
 Whole sign-off run of the routed design
 =======================================
 
-``make signoff-run``, that is ``signoff run signoff/sra.toml -j 12 --record``, was run on the
-routed layout rebuilt by ``make final`` from a clean build folder at commit 0c0d8ce. The layout is
-the one of commit 5f508a5 (route_nibble.rst): 227,331 cells and 20 macros, setup +11.7 ps and hold
-+24.5 / +10.1 ps by the flow's own extraction, the same figures to the tenth of a picosecond. The run
-covered both modes at SS, TT and FF. It started at 00:49 and gave its verdict 2 h 48 min later:
+``make signoff-run``, that is ``signoff run signoff/sra.toml -j 12 --out build/signoff/sra
+--record``, was run at commit 8014458 on the routed layout that ``make final`` had rebuilt from a
+clean build folder. ``make route-gate`` gave the figures of the layout of
+commit 5f508a5 (route_nibble.rst) to the tenth of a picosecond: 227,331 cells and 20 macros, setup
++11.7 ps and hold +24.5 / +10.1 ps by the flow's own extraction, no router violation, unconnected
+supply, unrouted net or illegal macro. The run covered both modes at SS, TT and FF. It started at
+16:10 and gave its verdict 2 h 48 min later, at 18:59:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 62 s
-   PASS  bench        15 of 15 items passed, 114 s
-   PASS  design       14 of 14 items passed, 125 s
-   PASS  placement    4 of 4 items passed, 127 s
-   PASS  structure    7 of 7 items passed, 147 s
-   PASS  grid         7 of 7 items passed, 186 s
-   PASS  coverage     3 of 3 items passed, 325 s
-   PASS  crossings    2 of 2 items passed, 396 s
-   PASS  equiv        6 of 6 items passed, 531 s
-   PASS  mutants      2 of 2 items passed, 566 s
-   PASS  gatesim      24 of 24 items passed, 1224 s
-   PASS  macros       11 of 11 items passed, 1558 s
-   PASS  electrical   13 of 13 items passed, 1624 s
-   PASS  parasitics   3 of 3 items passed, 1632 s
-   PASS  slack        36 of 36 items passed, 1648 s
-   PASS  corners      11 of 11 items passed, 1651 s
-   PASS  drc          3 of 3 items passed, 1764 s
-   PASS  lvs          7 of 7 items passed, 1927 s
-   PASS  power        3 of 3 items passed, 2449 s
-   PASS  rtl          7 of 7 items passed, 2742 s
-   PASS  ir           2 of 2 items passed, 2747 s
-   PASS  exceptions   3 of 3 items passed, 9224 s
-   PASS  clocks       16 of 16 items passed, 9226 s
-   PASS  constrained  19 of 19 items passed, 9226 s
-   PASS  sdc          20 of 20 items passed, 9227 s
-   PASS  routing      5 of 5 items passed, 10071 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  bench        15 of 15 items passed, 101 s
+   PASS  placement    4 of 4 items passed, 107 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  structure    7 of 7 items passed, 127 s
+   PASS  grid         7 of 7 items passed, 166 s
+   PASS  coverage     3 of 3 items passed, 304 s
+   PASS  crossings    2 of 2 items passed, 348 s
+   PASS  equiv        6 of 6 items passed, 465 s
+   PASS  mutants      2 of 2 items passed, 509 s
+   PASS  gatesim      24 of 24 items passed, 1055 s
+   PASS  macros       11 of 11 items passed, 1258 s
+   PASS  drc          3 of 3 items passed, 1649 s
+   PASS  power        3 of 3 items passed, 1799 s
+   PASS  lvs          7 of 7 items passed, 1926 s
+   PASS  electrical   13 of 13 items passed, 2121 s
+   PASS  parasitics   3 of 3 items passed, 2128 s
+   PASS  slack        36 of 36 items passed, 2141 s
+   PASS  corners      11 of 11 items passed, 2143 s
+   PASS  ir           2 of 2 items passed, 2404 s
+   PASS  rtl          7 of 7 items passed, 2674 s
+   PASS  exceptions   3 of 3 items passed, 9269 s
+   PASS  constrained  19 of 19 items passed, 9272 s
+   PASS  clocks       16 of 16 items passed, 9272 s
+   PASS  sdc          20 of 20 items passed, 9273 s
+   PASS  routing      5 of 5 items passed, 9959 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 149 s
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS sra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The figures are in runs/signoff.csv and in the report:
+The 16 figures in runs/signoff.csv came out the same as in the earlier run at commit 0c0d8ce, so the
+file did not change. From the report:
 
 .. list-table::
    :header-rows: 1
@@ -61,71 +66,56 @@ The figures are in runs/signoff.csv and in the report:
      - +4,589 ps
      - +4,691 ps
      - +4,746 ps
+   * - port skew of clk (at most 35.7 ps)
+     - 12.1 ps
+     - 13.6 ps
+     - 13.9 ps
 
-Clock latency is 342 ps at SS, skew 41 ps, port skew 14 ps and clock slew 30.6 ps. Power over the
-bench's workload at 714 ps is 151.9 mW, of which the macros take 67.7 mW and leakage 3.1 mW, and the
-static IR drop is 9.55 mV (1.36%). The router left no violation, and DRC found none in the 208 of
-1,036 windows that the deck ran on. Coverage is 99.9% of lines and 99.1% of branches, and the bench
-caught 27 of 30 mutants over all modules and 17 of 20 in control logic.
+The worst setup path at every corner is the one the flow reports, from ``rec_tvalid`` to the enable
+of the clock gate ``u_rec_ingress.g_entry[1].u_entry_gate``. The mean clock arrival at the 1,675
+registers on ports of ``clk`` is 341.5 ps at SS, and the worst clock slew 30.6 ps at TT. Power over
+the bench's ``workload`` run at 714 ps is 151.9 mW at TT, with all of 953,676 pins annotated, and
+the static IR drop is 9.55 mV (1.36%) on VDD and 8.66 mV (1.24%) on VSS, at most 2.4% each. The
+router left no violation, short or open on 234,494 signal nets. DRC found no marker in the rules it
+judges, in the 208 of 1,036 windows that the deck ran on. Coverage is 100% of 1,297 lines and 99.3%
+of 452 branches, and the bench caught 29 of 30 mutants over all modules and 17 of 20 in control
+logic; the four survivors are in runs/mutants.rst. The planted fault that halves the spill
+manager's landing FIFO was caught by the ``workload`` run, at 6.92 records per cycle against 7.99.
+The bench's own figure is 7.9922 records per cycle (``goals``).
 
-The timing audit is most of the run. It searches from every one of the 1,196 ports in turn, twice.
-Read every five minutes, the number of ports in its facts file grew by one every 3.6 s on average
-while the searches came from inputs, and the searches to outputs went by in a few minutes for all 368.
-Each mode's audit ran from 01:21 to about 03:23, within the 180-minute time-out that patience 3 gives
-each tool. The routing check then took about 20 minutes on its tiles. The machine's memory in use
-peaked at 39.6 GB, in the first quarter hour, when DRC, LVS and the simulations ran side by side.
-
-Two earlier whole runs of the same layout gave no verdict. On 3 cores, DRC alone would have needed
-about three and a half hours, and the run was stopped. On 12 cores, a second run had passed every
-check that it had finished, all but the timing audit's five and routing, when the machine stopped.
+The timing audit is most of the run. It searches from every one of the ports in turn, twice. Its
+processes started at 16:46, 36 minutes into the run; the ``shift`` mode's was done by 18:40 and the
+``func`` mode's, whose checks report at 9,269 s, by about 18:45, some 2 h per mode. The routing
+check took the next 11 minutes. The time-outs were five times the default for this run (``patience =
+5``, 300 minutes per tool), raised at commit 8014458 since the audit had reached 173 of the 180
+minutes that three times gave in the stopped run below. Memory in use, read once a minute and
+printed every few minutes, was at most 30 GB in the readings printed (16:21); the first run's peak
+was 39.6 GB.
 
 What the run leaves out, from its notes: the macros' timing and power come from typical views and
 estimates, glitch power is not counted, LVS traced the GDS's wires to the cells' pins without
 extracting devices, DRC covered 208 windows and did not judge 186,626 markers in 14 rules that
 stock blocks break too, the rtl and equiv checks compared only with scan_en low and not the scan
-outputs, 2,482 of the rtl check's 155,313 compare points rest on 20,000 random cycles, and scan
-shift was not searched for crossings. The scan chains, the four-state reset, memory BIST, power at
-three loads and IR drop at 1.25 times full load are the project's own checks (``make
-signoff-checks``).
+outputs, 2,482 of the rtl check's 155,313 compare points rest on 64 random runs of 20,000 cycles,
+scan shift was not searched for crossings, and the faults check's project copy lacks 61 built files
+of over 1 MB. The scan chains, the four-state reset, memory BIST, power at three loads and IR drop
+at 1.25 times full load are the project's own checks (``make signoff-checks``).
 
-A second whole run, at commit 0e3efc5
--------------------------------------
+Earlier whole runs
+------------------
 
-The same layout, rebuilt by ``make final`` from a clean build folder with ``make route-gate`` giving
-the same figures (+11.7 ps setup, +24.5 / +10.1 ps hold), went through ``make signoff-run`` again at
-commit 0e3efc5, which adds the hand-off views, the bounded ``workload`` run and the planted fault of
-the landing FIFO. It started at 11:27 and was stopped at 15:12, before its verdict, when the session
-that ran it had to end. Every check that had finished passed, with the same figures where the log
-gives them:
+The first run that ended, at commit 0c0d8ce on the same layout, also gave SIGNOFF PASS, with 28
+checks and the same figures in 2 h 48 min; the faults check had no fault to plant then. Each mode's
+audit ran about 2 h 2 min, and memory in use peaked at 39.6 GB in the first quarter hour, when DRC,
+LVS and the simulations ran side by side.
 
-.. code-block:: text
+A run at commit 0e3efc5, which added the hand-off views, the bounded ``workload`` run and the
+planted fault, was stopped at 15:12 after 3 h 45 min when the session that ran it had to end. The
+21 checks that it had finished passed, but every tool took about 1.9 times as long as in the first
+run (electrical at 3,095 s against 1,624 s, rtl at 5,255 s against 2,742 s), and the audits had run
+2 h 53 min without ending; lvs, exceptions, clocks, constrained, sdc, routing, faults and goals gave
+no result. The cause of the slower tools was not found.
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 149 s
-   PASS  design       14 of 14 items passed, 188 s
-   PASS  bench        15 of 15 items passed, 192 s
-   PASS  placement    4 of 4 items passed, 218 s
-   PASS  structure    7 of 7 items passed, 261 s
-   PASS  grid         7 of 7 items passed, 295 s
-   PASS  coverage     3 of 3 items passed, 406 s
-   PASS  mutants      2 of 2 items passed, 634 s
-   PASS  crossings    2 of 2 items passed, 740 s
-   PASS  equiv        6 of 6 items passed, 882 s
-   PASS  gatesim      24 of 24 items passed, 1728 s
-   PASS  electrical   13 of 13 items passed, 3095 s
-   PASS  parasitics   3 of 3 items passed, 3110 s
-   PASS  slack        36 of 36 items passed, 3135 s
-   PASS  corners      11 of 11 items passed, 3142 s
-   PASS  macros       11 of 11 items passed, 3156 s
-   PASS  drc          3 of 3 items passed, 3382 s
-   PASS  power        3 of 3 items passed, 4583 s
-   PASS  ir           2 of 2 items passed, 5126 s
-   PASS  rtl          7 of 7 items passed, 5255 s
-
-Not finished, so not judged by this run: lvs, exceptions, clocks, constrained, sdc, routing, faults
-and goals. The timing audits of both modes had run 2 h 53 min when the run was stopped, against
-about 2 h in the first run; lvs had not reported either. The faults check had passed alone
-(``signoff run --only bench,faults`` at commit 6ef747e, runs/landing_fifo.rst). runs/signoff.csv is
-still the record of the first run, since this one did not reach its end. Memory in use peaked at
-38.3 GB. The sign-off of the layout rests on the first run; a whole run at the current commit is
-still to be completed.
+Before those, on the layout of commit 5f508a5, a run on 3 cores was stopped since DRC alone would
+have needed about three and a half hours, and a run on 12 cores had passed every check it finished,
+all but the timing audit's five and routing, when the machine stopped.

@@ -9,8 +9,8 @@ degree above 16.
 
 ![routed layout](runs/sra_routed.png)
 
-The picture is the routed layout of commit 5f508a5 (`make picture`). `make final` at commit 0c0d8ce
-rebuilt the same layout from a clean build folder, and that layout is signed off.
+The picture is the routed layout of commit 5f508a5 (`make picture`). `make final` at commits 0c0d8ce
+and 8014458 rebuilt the same layout from a clean build folder, and that layout is signed off.
 
 ## RTL freeze
 
@@ -25,9 +25,10 @@ further RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Sign-off figures come from the whole sign-off run of the layout rebuilt at commit 0c0d8ce, which
-ended SIGNOFF PASS (runs/signoff_whole.rst, runs/signoff.csv). Layout figures come from the flow of
-commit 5f508a5, which the rebuild matched to the tenth of a picosecond. Other runs are named in the
+Sign-off figures come from the whole sign-off run at commit 8014458, which ended SIGNOFF PASS
+(runs/signoff_whole.rst, runs/signoff.csv); the run at commit 0c0d8ce gave the same figures.
+Layout figures come from the flow of commit 5f508a5, which the rebuilds matched to the tenth of a
+picosecond. Other runs are named in the
 last column and recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
@@ -47,24 +48,26 @@ last column and recorded in [runs/runs.rst](runs/runs.rst).
 | static IR drop at 1.25 x full load | 3% per rail | VDD 1.54%, VSS 1.26% | `make check-ir` |
 | static IR drop at full load, sign-off | 2.4% per rail | 9.55 mV, 1.36% | signoff_whole |
 | DRC, kit deck | no class of error beyond a stock block's | 0 in 208 of 1,036 windows | signoff_whole |
-| coverage | 90% of lines and branches | 99.9% and 99.1% | sign-off coverage, CI |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (27 of 30 in signoff_whole, before the faulty macro models) | sign-off mutants in the CI runs of commits f66d62b and 441d48d |
+| coverage | 90% of lines and branches | 100% and 99.3% | signoff_whole, and CI |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff_whole, and the CI run of commit 8014458 |
 | cells | about 85,000 placed | 182,659 synthesized, 227,331 routed (open) | route_nibble |
 | hand-off views against the routed layout | every port's slack as flat | within 0.73 ps, both modes at SS, TT and FF | views |
 
 ## What is closed and what is open
 
-The design is signed off. The whole sign-off run of the routed layout, in both modes at SS, TT and
-FF, ended SIGNOFF PASS with 28 checks passed and none pending (runs/signoff_whole.rst). It took 2 h 48
-min on 12 cores, most of it in the timing audit, which searches from each port in turn.
+The design is signed off. The whole sign-off run of the routed layout at commit 8014458, in both
+modes at SS, TT and FF, ended SIGNOFF PASS with 29 checks passed, none of them on the pending list,
+and the planted fault of the landing FIFO caught (runs/signoff_whole.rst). It took 2 h 48 min on 12
+cores, most of it in the timing audit, which searches from each port in turn.
 
 Closed, besides the sign-off: the specification, interface manual and design reviews (doc/), the
 reference model and its 36 tests, the full RTL at W = 16 under RTL freeze, the testbench of twelve
 runs, the directed cases of the spill manager's landing cache, compaction and drain, the mutant
 check, the hand-off views (GDS, LEF, Liberty of both modes at SS, TT and FF, netlists, SPEF and
 SDC) held to the routed layout, the constraints of both modes, a proof by equivalence checking of
-the synthesized and of the routed netlist against the RTL, and a layout flow to GDS that meets 714 ps and hold at both corners
-by the flow's own extraction with no routing overflow and no router marker. The project's own checks
+the synthesized and of the routed netlist against the RTL, and a layout flow to GDS that meets 714
+ps and hold at both corners by the flow's own extraction with no routing overflow and no router
+marker. The project's own checks
 all pass on the routed layout (`make signoff-checks`): scan shift through all 32 chains, the
 four-state reset simulation, memory BIST of all 20 macros, power at three loads, static IR drop at
 1.25 times full load, SLVT share, gated flops, sorter latency, the spill cases, the floorplan and
@@ -74,36 +77,25 @@ Each of them has a test target that shows it failing on a bad input.
 Open, each in [signoff/pending](signoff/pending) with its figure, are two of the project's own
 targets that the sign-off does not judge: the design has about twice the planned cells (`cells`),
 above the 110,000 at which the specification expects a whole sign-off run to fit this machine,
-though this run did fit in 39.6 GB. The sign-off's size check passed, since it reads the locked
-setting `cells = 170000` as the planned count and bars 1.5 times it; the locked file itself calls
-170,000 the ceiling, twice the plan, and the 181,659 synthesized cells (buffers and ties aside) are
-over it. The cells also start at 56.52% of the outline fixed at freeze, against the planned 56% with
-0.5 points of tolerance (`start_utilization`); an outline sized afresh at 1,019 rows routed 13.4 ps
-short of 714 ps at SS on a record-entry clock gate's enable (runs/outline_1019.rst), so the frozen
-outline stays. Four mutants survive the bench, each with its reason
-in runs/mutants.rst. The Liberty views leave the block's derates out of their clock-to-output and
-clock tree arcs, as the layout flow's view writer makes them, so the chip must derate each instance
-by 5% to time it as sign-off did (doc/integration.rst); and the LEF's size is the L's bounding box,
-with the notch free of obstructions but inside the box.
+though the whole runs did fit, in 39.6 GB at most. The sign-off's size check passed, since it reads
+the locked setting `cells = 170000` as the planned count and bars 1.5 times it; the locked file
+itself calls 170,000 the ceiling, twice the plan, and the 181,659 synthesized cells (buffers and
+ties aside) are over it. The cells also start at 56.52% of the outline fixed at freeze, against the
+planned 56% with 0.5 points of tolerance (`start_utilization`); an outline sized afresh at 1,019
+rows routed 13.4 ps short of 714 ps at SS on a record-entry clock gate's enable
+(runs/outline_1019.rst), so the frozen outline stays. Four mutants survive the bench, each with its
+reason in runs/mutants.rst. The Liberty views leave the block's derates out of their clock-to-output
+and clock tree arcs, as the layout flow's view writer makes them, so the chip must derate each
+instance by 5% to time it as sign-off did (doc/integration.rst); and the LEF's size is the L's
+bounding box, with the notch free of obstructions but inside the box.
 
-Since the signed-off run, two commits changed only verification files: 3f69647 injects faults into
-the macros' simulation models so that `csr_bist` checks BIST_RESULT bit by bit, and f66d62b adds the
-directed spill cases and settles review cases C13 to C15 and C18 in the specification. Neither
-touches the RTL, constraints or layout. At commit f66d62b, on the signed-off layout, `signoff run
---only bench,coverage,mutants,gatesim,macros,power,ir` passed, and so did `make signoff-checks`. Of
-`make signoff-checks-test`, every test failed its faulty input as it should but the shares check's:
-its copy with SLVT inverters reached only 22.07% against the 25% limit on this layout. Commit eb5a405
-makes buffers and simple gates SLVT as well, and the copy then read 29.93% and failed. The hand-off
-views came after the run as well: `make handoff check-views check-views-test` on the signed-off
-layout passed (runs/views.rst). They add views and checks of them, and change no RTL, constraints or
-layout. Last, the bench's `workload` run, which had only reported its throughput, now fails below
-7.99 records per cycle, and the sign-off configuration plants a fault that halves the spill
-manager's landing FIFO: `signoff run --only bench,faults` passed, the bench at 7.9922 and the fault
-caught by the `workload` run at 6.92, at commit 6ef747e (runs/landing_fifo.rst).
-A second whole run at commit 0e3efc5, on the same layout rebuilt from a clean build folder,
-passed all 21 checks that it finished but was stopped before its timing audit, lvs, routing and
-faults checks ended, so it gave no verdict (runs/signoff_whole.rst); a whole run at the current
-commit is still open.
+The signed-off run at commit 8014458 takes in every change since the earlier whole run at commit
+0c0d8ce: the faults injected into the macros' simulation models for `csr_bist`, the directed spill
+cases, the shares test's faulty copy, the hand-off views, the `workload` run's bar of 7.99 records
+per cycle with the planted fault of the landing FIFO, and the longer time-outs. None of them touches
+the RTL, constraints or layout. At the same commit and on the same layout, `make signoff-checks
+signoff-checks-test` passed: every own check passed, and every test failed its faulty input as it
+should. The CI run of that commit (`make ci` from a clean checkout) passed as well.
 
 ## Use
 
@@ -126,11 +118,13 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 22 minutes on 4 threads from a clean checkout of commit 441d48d,
+committed files. `make ci` took 24 minutes on 4 threads from a clean checkout of commit 8014458,
 with an empty HOME.
 `make signoff` runs outside CI. Its sign-off run takes 12 cores (`SIGNOFF_CORES`) and took 2 h 48 min,
-with up to 39.6 GB of memory in use, so it runs alone. Of the own checks, the scan shift through the
-routed netlist took 9.4 minutes, the IR analysis 10.6 and the power check 4.6.
+with up to 39.6 GB of memory in use in the run at commit 0c0d8ce, so it runs alone. At commit
+8014458 the own checks and their tests (`make signoff-checks signoff-checks-test`) took 22 minutes
+on the routed layout, of which the scan shift through the routed netlist took 4.9 minutes, the IR
+analysis 5.2 and the power check 2.2.
 
 ## Layout of the repository
 

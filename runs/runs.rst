@@ -196,3 +196,21 @@ the slow corner in ps, with the specification's derates and uncertainty.
      -
      - 176,635 cells
      - commit ad45f3f with CHUNKS = 4
+   * - outline_1015 (outline_1015.rst)
+     - GDS, trial outline of 1,015 rows
+     - +10.2
+     - 0
+     - +22.7 (slow), +10.1 (fast)
+     - 0
+     - 0 router markers
+     - 56.42% starting utilization
+     - commit 0987c92
+   * - outline_1016 (outline_1015.rst)
+     - global route, trial outline of 1,016 rows
+     - +2.3 (clock tree)
+     - 0 (clock tree)
+     -
+     - 1 gcell edge
+     -
+     - 56.30% starting utilization
+     - commit 0987c92

@@ -41,7 +41,7 @@ last column and recorded in [runs/runs.rst](runs/runs.rst).
 | throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000 | testbench `throughput` |
 | throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload`, which fails below 7.99 |
 | SLVT share | at most 25% of cells | 10.0% routed (15.0% synthesized) | `make check-shares-final` |
-| starting utilization | 56% | 56.52% in the outline fixed at freeze (open) | `make check` |
+| starting utilization | 56% | 56.52% in the outline fixed at freeze (open); 56.42% in a trial outline of 1,015 rows | `make check`; outline_1015 |
 | flops behind clock gates | at least 92% | 99.89% (51,029 of 51,087) | `make check-shares-final` |
 | idle and quarter-load power | 15% and 40% of full load | 3.4% and 31.8% of 103.1 mW | `make check-power` |
 | no SRAM enabled while idle | none | 0 of 20 macros clocked or enabled | `make check-power` |
@@ -83,11 +83,14 @@ itself calls 170,000 the ceiling, twice the plan, and the 181,659 synthesized ce
 ties aside) are over it. The cells also start at 56.52% of the outline fixed at freeze, against the
 planned 56% with 0.5 points of tolerance (`start_utilization`); an outline sized afresh at 1,019
 rows routed 13.4 ps short of 714 ps at SS on a record-entry clock gate's enable
-(runs/outline_1019.rst), so the frozen outline stays. Four mutants survive the bench, each with its
-reason in runs/mutants.rst. The Liberty views leave the block's derates out of their clock-to-output
-and clock tree arcs, as the layout flow's view writer makes them, so the chip must derate each
-instance by 5% to time it as sign-off did (doc/integration.rst); and the LEF's size is the L's
-bounding box, with the notch free of obstructions but inside the box.
+(runs/outline_1019.rst). An outline of 1,015 rows starts them at 56.42% and routed with +10.2 ps of
+setup slack at SS, hold met at both corners, no overflow and no router marker
+(runs/outline_1015.rst), but it has had no whole sign-off run, so the signed-off layout keeps the
+frozen outline; adopting it is the next step. Four mutants survive the bench, each with its reason
+in runs/mutants.rst. The Liberty views leave the block's derates out of their clock-to-output and
+clock tree arcs, as the layout flow's view writer makes them, so the chip must derate each instance
+by 5% to time it as sign-off did (doc/integration.rst); and the LEF's size is the L's bounding box,
+with the notch free of obstructions but inside the box.
 
 The signed-off run at commit 8014458 takes in every change since the earlier whole run at commit
 0c0d8ce: the faults injected into the macros' simulation models for `csr_bist`, the directed spill

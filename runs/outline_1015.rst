@@ -35,8 +35,31 @@ read +2.3 ps at SS, but global routing left one gcell edge over capacity, a hori
 with two other nets (capacity 3, usage 4). The flow's check stops there before detailed routing, so
 this outline has no routed result.
 
-What follows: the 1,015-row outline meets the starting utilization, timing and routing by the flow's
-own figures. Adopting it changes the outline fixed at freeze, for the reason that the floorplan check
-reports (``start_utilization``), and needs a new whole sign-off run of about three hours, which did not
-fit in the session that ran these trials. Until then the signed-off layout keeps 1,014 rows and
+Sign-off's own timing and layout checks were then run on the 1,015-row layout, in its clone, with
+``signoff run signoff/sra.toml -j 8 --only
+size,placement,structure,grid,macros,slack,electrical,parasitics,corners,drc,lvs,power,ir,routing``
+and an output folder of its own (53 minutes). Thirteen of the fourteen checks passed; ``slack`` failed
+one item of 36:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 1827 s
+         fail hold/shift/FF: -0.000214 ns (at least 0), csr_wdata[1] to u_csr_regs.write_data_q[1]$_DFF_P_/D;
+         1 of 104269 endpoints miss, by 0.000214 ns in all
+   figures: die_area_um2=1.0014e+05 core_area_um2=97399 cell_area_um2=37241 power_mw=152.49
+            setup_slack_ns=0.015282 hold_slack_ns=-0.000214
+
+Setup is met in both modes at every corner (+15.3 ps at SS in ``func``, on a path inside
+``u_vertex_best``), and hold in ``func`` (+8.6 ps at FF). The one miss is an input's hold in the
+``shift`` mode at FF, by 0.2 fs, from the register port ``csr_wdata[1]``; the flow repairs hold in
+the ``func`` mode's constraints only, so a path that is tighter under the ``shift`` mode's input
+budgets is not seen by it. Power was 152.5 mW and the static IR drop 1.37% on VDD. The timing audit,
+the function checks and the faults were not run on this layout.
+
+What follows: the 1,015-row outline meets the starting utilization, and timing and routing by the
+flow's own figures; sign-off's timing finds one input hold path of the ``shift`` mode short by 0.2
+fs, which the route repair or the ECO stage has to cover before this outline can be signed off.
+Adopting it changes the outline fixed at freeze, for the reason that the floorplan check reports
+(``start_utilization``), and needs a new whole sign-off run of about three hours, which did not fit
+in the session that ran these trials. Until then the signed-off layout keeps 1,014 rows and
 ``start_utilization`` stays in signoff/pending.

@@ -84,13 +84,15 @@ ties aside) are over it. The cells also start at 56.52% of the outline fixed at 
 planned 56% with 0.5 points of tolerance (`start_utilization`); an outline sized afresh at 1,019
 rows routed 13.4 ps short of 714 ps at SS on a record-entry clock gate's enable
 (runs/outline_1019.rst). An outline of 1,015 rows starts them at 56.42% and routed with +10.2 ps of
-setup slack at SS, hold met at both corners, no overflow and no router marker
-(runs/outline_1015.rst), but it has had no whole sign-off run, so the signed-off layout keeps the
-frozen outline; adopting it is the next step. Four mutants survive the bench, each with its reason
-in runs/mutants.rst. The Liberty views leave the block's derates out of their clock-to-output and
-clock tree arcs, as the layout flow's view writer makes them, so the chip must derate each instance
-by 5% to time it as sign-off did (doc/integration.rst); and the LEF's size is the L's bounding box,
-with the notch free of obstructions but inside the box.
+setup slack at SS, hold met at both corners, no overflow and no router marker by the flow's own
+figures; sign-off's timing on it met setup in both modes and found one input hold path of the shift
+mode 0.2 fs short (runs/outline_1015.rst). It has had no whole sign-off run, so the signed-off
+layout keeps the frozen outline; adopting it, with that path repaired, is the next step. Four
+mutants survive the bench, each with its reason in runs/mutants.rst. The Liberty views leave the
+block's derates out of their clock-to-output and clock tree arcs, as the layout flow's view writer
+makes them, so the chip must derate each instance by 5% to time it as sign-off did
+(doc/integration.rst); and the LEF's size is the L's bounding box, with the notch free of
+obstructions but inside the box.
 
 The signed-off run at commit 8014458 takes in every change since the earlier whole run at commit
 0c0d8ce: the faults injected into the macros' simulation models for `csr_bist`, the directed spill
@@ -121,7 +123,7 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 24 minutes on 4 threads from a clean checkout of commit 8014458,
+committed files. `make ci` took 24 minutes on 4 threads from clean checkouts of commits 8014458 and 336b97e,
 with an empty HOME.
 `make signoff` runs outside CI. Its sign-off run takes 12 cores (`SIGNOFF_CORES`) and took 2 h 48 min,
 with up to 39.6 GB of memory in use in the run at commit 0c0d8ce, so it runs alone. At commit

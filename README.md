@@ -26,10 +26,9 @@ further RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Sign-off figures come from the whole sign-off run at commit 8014458, which ended SIGNOFF PASS
-(runs/signoff_whole.rst, runs/signoff.csv); the run at commit 0c0d8ce gave the same figures.
-Layout figures come from the flow of commit 5f508a5, which the rebuilds matched to the tenth of a
-picosecond. Other runs are named in the
-last column and recorded in [runs/runs.rst](runs/runs.rst).
+(runs/signoff_whole.rst, runs/signoff.csv); the run at commit 0c0d8ce gave the same figures. Layout
+figures come from the flow of commit 5f508a5, which the rebuilds matched to the tenth of a
+picosecond. Other runs are named in the last column and recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,16 +62,15 @@ cores, most of it in the timing audit, which searches from each port in turn.
 Closed, besides the sign-off: the specification, interface manual and design reviews (doc/), the
 reference model and its 36 tests, the full RTL at W = 16 under RTL freeze, the testbench of twelve
 runs, the directed cases of the spill manager's landing cache, compaction and drain, the mutant
-check, the hand-off views (GDS, LEF, Liberty of both modes at SS, TT and FF, netlists, SPEF and
-SDC) held to the routed layout, the constraints of both modes, a proof by equivalence checking of
-the synthesized and of the routed netlist against the RTL, and a layout flow to GDS that meets 714
-ps and hold at both corners by the flow's own extraction with no routing overflow and no router
-marker. The project's own checks
-all pass on the routed layout (`make signoff-checks`): scan shift through all 32 chains, the
-four-state reset simulation, memory BIST of all 20 macros, power at three loads, static IR drop at
-1.25 times full load, SLVT share, gated flops, sorter latency, the spill cases, the floorplan and
-the hand-off views.
-Each of them has a test target that shows it failing on a bad input.
+check, the hand-off views (GDS, LEF, Liberty of both modes at SS, TT and FF, netlists, SPEF and SDC)
+held to the routed layout, the constraints of both modes, a proof by equivalence checking of the
+synthesized and of the routed netlist against the RTL, and a layout flow to GDS that meets 714 ps
+and hold at both corners by the flow's own extraction with no routing overflow and no router marker.
+The project's own checks all pass on the routed layout (`make signoff-checks`): scan shift through
+all 32 chains, the four-state reset simulation, memory BIST of all 20 macros, power at three loads,
+static IR drop at 1.25 times full load, SLVT share, gated flops, sorter latency, the spill cases,
+the floorplan and the hand-off views. Each of them has a test target that shows it failing on a bad
+input.
 
 Open, each in [signoff/pending](signoff/pending) with its figure, are two of the project's own
 targets that the sign-off does not judge: the design has about twice the planned cells (`cells`),

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 85,000 cells; ceiling at twice that
+# planned cells: twice the estimate of about 85,000, since synthesis settings alone move the
+# count by half; sign-off bars the synthesized netlist at 1.5 times this setting
 cells = 170000
 
 [limits]
@@ -60,3 +61,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_records_per_cycle"
 min = 7.99
+
+# outline: the die's rectangle with the notch counted, no larger than the one that starts the
+# cells of the frozen RTL at 56% (1,019 rows, 275.13 x 366.822 um, about 100,924 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 101000

@@ -9,8 +9,8 @@ PNR ?= $(PNR_EXE) -exit
 UTILIZATION ?= 56
 UTILIZATION_MIN ?= 54
 UTILIZATION_MAX ?= 66
-# the outline fixed at RTL freeze, 1,014 rows high
-OUTLINE_ROWS ?= 1014
+# the outline: 1,015 rows, the first that starts the cells within the 56% target
+OUTLINE_ROWS ?= 1015
 THREADS := 4
 
 FLOW ?= build/flow
@@ -46,8 +46,10 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/outline.py flow/outlin
 PLACE_INPUTS := $(FLOW)/floorplan.sum flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
 CTS_INPUTS := $(FLOW)/place.sum flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_repair.tcl \
 	flow/stage_report.tcl
-ROUTE_INPUTS := $(FLOW)/cts.sum flow/route_prepare.tcl flow/route_check.tcl $(PNR_ROUTE_REPAIR)
-FINAL_INPUTS := $(FLOW)/route.sum flow/final_prepare.tcl flow/final_report.tcl flow/final_integrity.tcl
+ROUTE_INPUTS := $(FLOW)/cts.sum flow/route_prepare.tcl flow/route_check.tcl flow/shift_mode.tcl \
+	constraints/sra_shift.sdc $(PNR_ROUTE_REPAIR)
+FINAL_INPUTS := $(FLOW)/route.sum flow/final_prepare.tcl flow/final_report.tcl flow/final_integrity.tcl \
+	flow/shift_mode.tcl
 
 .PHONY: all synth floorplan place cts route final check check-test picture power-sources clean FORCE
 all: check picture power-sources
@@ -125,7 +127,11 @@ $(WORK)/final.gds: $(RESULTS)/6_final.gds
 CHECK_LEFS = $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
 
+# the committed supply bumps must be those of this floorplan, since sign-off reads them
 check: $(RESULTS)/3_place.def
+	python3 flow/bumps.py --def $(RESULTS)/2_floorplan.def --toml $(FLOW)/power_sources.toml
+	cmp -s flow/power_sources.toml $(FLOW)/power_sources.toml || \
+		{ echo "check: flow/power_sources.toml was written for another floorplan (make power-sources)"; exit 1; }
 	python3 scripts/floorplan_check.py --def $< --outline $(FLOW)/outline.json --config flow/config.mk \
 		--lef $(CHECK_LEFS) --utilization $(UTILIZATION) \
 		--utilization-min $(UTILIZATION_MIN) --utilization-max $(UTILIZATION_MAX) --chains 32 --pending signoff/pending

@@ -50,6 +50,8 @@ export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -
 export HOLD_SLACK_MARGIN = 10
 # the hooks of later stages see neither SDC_FILE nor HOLD_SLACK_MARGIN
 export SRA_SDC_FILE = $(SDC_FILE)
+export SRA_SHIFT_SDC_FILE = $(abspath $(FLOW_DIR)../constraints/sra_shift.sdc)
+export SRA_SHIFT_MODE_TCL = $(FLOW_DIR)shift_mode.tcl
 export SRA_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # global and detailed routing

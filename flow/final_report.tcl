@@ -1,3 +1,5 @@
+source $::env(SRA_SHIFT_MODE_TCL)
+
 # The extracted parasitics go to each corner by name, since a single read left the fast corner's
 # hold a few ps off.
 foreach scene [sta::scenes] {

@@ -21,10 +21,11 @@ def pending_keys(path):
 def route_gate(args, text, pending):
     faults = []
 
-    # slack at both corners
-    rows = re.findall(r"^(slow|fast)\s+(setup|hold)\s+worst\s+(-?[0-9.]+)\s+total\s+(-?[0-9.]+)$", text, re.M)
-    if len(rows) != 4:
-        print(f"route: expected setup and hold at two corners in {args.report}, found {len(rows)} rows")
+    # slack at both corners, in the func mode and the shift mode
+    rows = re.findall(r"^((?:shift_)?(?:slow|fast))\s+(setup|hold)\s+worst\s+(-?[0-9.]+)\s+total\s+(-?[0-9.]+)$",
+                      text, re.M)
+    if len(rows) != 8:
+        print(f"route: expected setup and hold at two corners in each mode in {args.report}, found {len(rows)} rows")
         return 2
     for corner, check, worst, total in rows:
         key = f"route_{check}_slack"

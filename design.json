@@ -65,8 +65,8 @@
       "+test=reset_core",
       "+test=reset_csr",
       "+test=csr_bist",
-      "+test=random_1 +seed=1",
-      "+test=random_2 +seed=2"
+      "+test=random",
+      "+test=peak"
     ]
   },
   "spec": "doc/plan.rst",

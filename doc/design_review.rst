@@ -119,13 +119,13 @@ target and vertex. Whether a run passes is recorded in runs/, not here.
      - high
      - Records of the expected batch are held until their descriptors are written. After a core reset
        both streams discard beats until the restart batch arrives.
-     - ``reset_core``, ``random_1``
+     - ``reset_core``, ``random`` (its first case)
    * - S5
      - The result packer's clock stopped while its FIFO still held results, so the sink saw one beat
        repeated.
      - high
      - The packer and gain stage are enabled while they or the result FIFO hold data.
-     - ``drain_stop``, ``random_2``
+     - ``drain_stop``, ``random`` (its second case)
    * - S6
      - Waiting for ``desc_tlast`` before taking records of a batch loses at least 12 cycles a batch,
        about 7.91 records per cycle.
@@ -153,7 +153,7 @@ target and vertex. Whether a run passes is recorded in runs/, not here.
        end early or an empty batch.
      - medium
      - The beat with ``rec_tlast`` waits for the batch's ``desc_tlast``.
-     - ``random_1``, ``random_2``
+     - ``random`` (both cases)
    * - C4
      - A ring that takes a beat only with eight free entries at the start of the cycle reaches 7.40
        records per cycle with degrees alternating 1 and 16.

@@ -222,7 +222,7 @@ OKAY, and a write to one is ignored with OKAY. ``wstrb`` is ignored, and every w
      - ``SPILL_CHUNKS``
      - RO
      - 0
-     - compaction and drain passes sent through such cycles
+     - compaction passes, drain passes and drain-end chunks sent through such cycles
 
 ``csr_irq`` is high while any ``STATUS`` bit 4:0 and its ``IRQ_ENABLE`` bit are both set. The counters
 count core clock events and wrap at 2^32. The counters, the ``STATUS`` sticky bits and ``BIST_RESULT``

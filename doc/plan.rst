@@ -392,6 +392,59 @@ once it has taken its word set, also while its reads wait or its chunk waits for
 bucket that is marked but whose compaction has not started when the drain begins is not compacted.
 Its mark is dropped, and the bucket passes whole as a drain pass like every other bucket in use.
 
+Peak share of free chunk slots
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Peak draw comes from line-rate input in which compaction and drain passes fill the chunk slots that
+fresh chunks leave free. The testbench's ``peak`` case holds three batches of 1,024 vertices. The
+vertices in slots 0 and 700 of each batch are spilled, with degree 128 over 96 communities, eight in
+each of twelve buckets. The others have degree 9 and 8 in turn. Two of these never fit one chunk, so
+two fresh chunks carry 17 records, and at eight records a cycle one chunk cycle in 17 is free. A
+spilled vertex has eight pieces, which the credit lets out without a wait, so its pairs land while
+the fresh vertices behind it stream.
+
+A compaction of this case passes through the following steps. The cycles count from its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - word set taken
+     - 0
+   * - reads, two words a macro
+     - 1 and 2
+   * - chunk offered and, in a free slot, taken
+     - 4 at the earliest
+   * - reduced pairs land, 14 cycles after the chunk is taken
+     - taken + 14
+   * - write-back, at most four words for eight communities
+     - taken + 15 to taken + 18
+   * - next compaction offered from the slot that the last write frees
+     - taken + 23 at the earliest
+
+A slot is therefore ready for a second free slot after the one that took its compaction (34 cycles
+on), never for the next one (17 cycles on). With two compactions in flight the slots take turns, and
+every free slot can carry a compaction. Only one job is read or offered at a time, but a job is
+offered four cycles after its start, well within the 17 cycles between free slots, and a drain pass
+likewise. The return rate thus allows a share of 1 in this case. With one compaction in flight it
+allows every other free slot, a share of 0.5.
+
+The share is measured in one window per spilled vertex, from 64 to 320 cycles after the beat with
+its last record is taken. By then the first buckets have reached four used words, and the drain has
+not begun. Each window holds 15 or 16 free slots. The two counters are read one after the other, a
+few cycles apart, so each end of a window can count a free slot without its pass, or a pass without
+its free slot. With two such slots in 15, two compactions in flight give at least 13/15 = 0.87 and
+one gives at most 0.5 + 2/15 = 0.63. The floor lies midway, at 0.75.
+
+The measured share is 0.91, below the bound of 1, because the return rate is not the only limit. A
+pair whose bucket is full waits for that bucket's compaction and stops the landing stage, so no
+landing write marks another bucket meanwhile. When a marked compaction already waits for a free slot,
+the pair's own compaction starts only after that slot and is taken in the next one. The pair then
+lands 16 cycles or more later, too late to start a compaction for the slot after, and with no other
+bucket marked that slot stays empty. This cost 8 of the 90 free slots in the windows. The bound above
+leaves this wait out, and the floor's distance from 0.87 covers it.
+
 Gain stage and results
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -510,6 +563,91 @@ look-ahead compare takes about 200 ps, the buffer tree that carries its select t
 margin at the slow corner with LVT cells. SLVT is kept for the compare and select trees, under 25% of
 the cells.
 
+The requirements put the block at about 85,000 cells. That figure is an estimate, not a target. The
+netlist that synthesis makes at W = 16 of the RTL of commit 40bcb1d has 182,659 cells, 51,087 of them
+flops, besides the 20 macros, and the planned size is now this measured count. Sign-off's limits set
+the planned count at 170,000 cells, twice the estimate, and reject a synthesized netlist of more than
+1.5 times that, 255,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - sorter
+     - 35,514
+     - 13,633
+   * - reducer
+     - 11,985
+     - 3,830
+   * - candidate queue
+     - 21,384
+     - 5,869
+   * - spill manager, landing FIFO aside
+     - 17,305
+     - 5,288
+   * - landing FIFO
+     - 14,251
+     - 8,401
+   * - vertex table, macros aside
+     - 3,613
+     - 233
+   * - gain lanes (8)
+     - 32,831
+     - 5,588
+   * - best candidate (``vertex_best``)
+     - 12,548
+     - 2,578
+   * - result packer
+     - 3,712
+     - 1,383
+   * - registers and counters
+     - 2,002
+     - 479
+   * - memory BIST
+     - 283
+     - 55
+   * - chunk builder
+     - 6,304
+     - 2,303
+   * - record ingress
+     - 1,425
+     - 1,106
+   * - descriptor ingress
+     - 987
+     - 330
+   * - reset pipes and queue stall
+     - 38
+     - 11
+   * - inverters on flop outputs
+     - 18,385
+     - 0
+   * - other
+     - 92
+     - 0
+   * - total
+     - 182,659
+     - 51,087
+
+The counts come from ``python3 scripts/unit_sizes.py build/synth/sra.v --report
+build/synth/sra.cells.txt``, which fails unless the rows add up to the cell, flop and macro totals
+of the synthesis report. Flops, clock gates and macros are counted by their instance names. Every
+other cell counts to the unit whose registers it feeds or, when it feeds registers of several units,
+to the unit whose registers it reads. The landing FIFO's row includes its read multiplexer. The
+sorter, reducer, spill manager and gain lane rows include their root clock gates, the sorter and
+reducer rows their occupancy counters, and the memory BIST row the ingress closing and idle logic at
+the top level. The kit's only flop with a scan twin has an inverted output (QN), and synthesis keeps
+every register's polarity, so 18,385 inverters sit directly on the outputs of 18,380 flops. They are
+counted apart. The other row holds the 32 scan-out buffers, a tie cell and 59 cells that read and
+feed registers of several units, most of them between the chunk builder and the spill manager.
+
+W stays at 16, the width that this specification plans for. A whole sign-off run at this size fits
+the machine. The run at commit 8014458 took 2 h 48 min on 12 cores, and the first whole run of the
+same layout, at commit 0c0d8ce, took as long and peaked at 39.6 GB of memory. At W = 8 synthesis gives
+115,911 cells, still more than a third over the estimate, and the throughput target would cover only
+vertices of degree 8 or less. Vertices of degree 9 to 16 would spill and leave the line-rate path.
+
 Floorplan
 ---------
 
@@ -518,14 +656,20 @@ where the gather engine sits. The L keeps 82% of the rectangle. The standard cel
 and the macros (11,400 um2: 16 x 16.72 x 21.6 and 4 x 16.72 x 84.0) at a starting utilization of 56%
 need about 47,000 um2 of core, which gives a first outline of about 277 x 208 um with a notch of
 111 x 94 um. The full design at W = 16 came out at about twice that cell area, so the outline was
-sized again from its synthesized cells and then fixed at RTL freeze (commit 31bd0c4): 1,014 rows of
-0.27 um, 365.04 x 273.78 um with a notch of 146.016 x 123.12 um, an L-shaped die of 81,963 um2 and
-a core of 79,222 um2. The sign-off placement report counts the die's rectangle, die_area_um2 =
-99,941. The cells of the frozen RTL filled 55.9% of that core at the start of placement. From the
+sized again from its synthesized cells and fixed at RTL freeze (commit 31bd0c4) at 1,014 rows of
+0.27 um. The cells of the frozen RTL filled 55.9% of that core at the start of placement. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing test. Two followed: the
 BIST mismatch flags of the vertex-table wrappers clear in reset (the BIST simulation of the routed
 netlist read mbist_fail unknown), and the gain lanes form their products by nibble (the routed design
 missed 714 ps by 69 ps on the 26 x 8 bit products).
+
+Together the two changes added about 2,300 cells, and the floorplan check then read a starting
+utilization of 56.52%, outside the tolerance of 0.5 points. The outline was therefore changed after
+freeze to 1,015 rows: 365.418 x 274.05 um with a notch of 146.178 x 123.39 um, an L-shaped die of
+82,106 um2 and a core of 79,362 um2, which starts the cells at 56.42%. Sign-off's placement report
+counts the die's rectangle, die_area_um2 = 100,143. An outline of 1,019 rows (55.98%) missed 714 ps
+by 13.4 ps on the enable of a record-entry clock gate, and one of 1,016 rows left a gcell edge over
+capacity at the inner corner of the notch, so 1,015 rows is the outline nearest to 56% that closes.
 
 .. list-table::
    :header-rows: 1

@@ -170,6 +170,29 @@ def case_workload():
     return case
 
 
+def case_peak():
+    case = Case("peak", 21, "line rate, degrees 8 and 9 in turn, in slots 0 and 700 of each batch a spilled vertex "
+                "of degree 128 over eight communities in each of twelve buckets")
+    for _ in range(3):
+        batch = case.batch(1024)
+        for slot in range(1024):
+            if slot % 700 == 0:
+                crowded_vertex(case, batch, slot, 12, 8, 128)
+            else:
+                case.vertex(batch, slot, 9 - slot % 2)
+    return case
+
+
+def crowded_vertex(case, batch, slot, buckets, per_bucket, degree):
+    # below 2^14, community x + 128 y falls in bucket x xor y
+    rng = case.rng
+    communities = []
+    for number in rng.sample(range(128), buckets):
+        communities += [(number ^ y) + 128 * y for y in rng.sample(range(1, 128), per_bucket)]
+    neighbours = [(rng.choice(communities), case.weight()) for _ in range(degree)]
+    batch.set(slot, case.descriptor(rng.choice(communities), neighbours), neighbours)
+
+
 def case_throughput():
     case = Case("throughput", 12, "degrees 1 to 15 without spilled vertices")
     rng = case.rng
@@ -239,7 +262,8 @@ def heavy_vertex(case, batch, slot, bucket_number, best):
 
 def case_spill_capacity():
     case = Case("spill_capacity", 14, "spilled vertices of 600 to 2,100 distinct communities, bucket-occupancy and "
-                "landing-cache boundaries, a bucket filled by a community of every rank")
+                "landing-cache boundaries, a bucket filled by a community of every rank, and overflowing vertices "
+                "whose pieces each write one pair")
     rng = case.rng
     batch = case.batch(64)
     hubs = {}
@@ -296,6 +320,30 @@ def case_spill_capacity():
     wide_vertex(more, batch, 63, range(wide, wide + 15 * 128))
     fill(more, batch, skip=set(slots) | {63})
     case.adopt(more)
+
+    # one landing write a piece, for the bench's count of compaction passes; the cache keeps
+    # fresh[rank] and gives up its oldest other entry at each piece, and the last piece writes
+    # fresh[rank] and then the entry that came in the piece before, which overflows bucket 0
+    def one_write_pieces(fresh, rank):
+        kept = fresh[rank]
+        cache = fresh[:4]
+        order = [community for community in cache for _ in range(4)]
+        later = iter(fresh[4:])
+        for _ in range(14):
+            victim = next(community for community in cache if community != kept)
+            hits = [community for community in cache if community != victim]
+            cache = hits + [next(later)]
+            order += [community for community in hits for _ in range(5)] + cache[-1:]
+        hits = [community for community in cache if community not in (kept, cache[-1])]
+        return order + [community for community in hits for _ in range(7)] + [next(later), next(later)]
+
+    apart = Case(case.name, 115, "")
+    batch = apart.batch(16)
+    for rank in range(14):
+        apart.listed_vertex(batch, rank, one_write_pieces(same[1:21], rank), shuffle=False)
+    for slot in (14, 15):
+        apart.vertex(batch, slot, 0)
+    case.adopt(apart)
     return case
 
 
@@ -560,6 +608,7 @@ def case_random(name, seed, home_saturates, strays):
 CASE_BUILDERS = {
     "workload": case_workload,
     "throughput": case_throughput,
+    "peak": case_peak,
     "spill_few": case_spill_few,
     "spill_capacity": case_spill_capacity,
     "parity_stay": case_parity_stay,

@@ -480,6 +480,30 @@ def test_case_files_decode_to_the_model():
         assert outcome.counters == counters, name
 
 
+def test_peak_case_from_the_model():
+    case = gen_cases.CASE_BUILDERS["peak"]()
+    desc, rec, expected, counters = gen_cases.expect_case(case)
+    assert (desc, rec) == case.streams()
+    outcome = sra.run(desc, rec)
+    assert expected == outcome.expected() and counters == outcome.counters
+    assert counters["SPILLED"] == 6 and counters["OVERFLOWS"] == 0
+
+    # slots 0 and 700 spilled over eight communities in each of twelve buckets, the rest of degree
+    # 8 and 9 in turn, so that no two fresh vertices share a chunk
+    for batch in case.batches:
+        degrees = Counter(record.slot for record in batch.records())
+        for slot in range(len(batch)):
+            if slot % 700 == 0:
+                communities = {community for community, _ in batch.neighbours[slot]}
+                buckets = Counter(sra.bucket(community) for community in communities)
+                assert degrees[slot] == 128 and len(buckets) == 12 and max(buckets.values()) <= 8
+            else:
+                assert degrees[slot] == 9 - slot % 2
+
+    committed = gen_cases.read_case(gen_cases.CASES / "peak")
+    assert committed[1:] == (desc, rec, expected, counters)
+
+
 def test_case_reader_rejects_bad_lines(tmp_path):
     folder = tmp_path / "bad"
     gen_cases.main(["--out", str(tmp_path), "csr_bist"])

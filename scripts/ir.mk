@@ -2,7 +2,7 @@
 ir_goal := $(.DEFAULT_GOAL)
 
 FINAL_RESULTS ?= build/pnr/results/asap7/sra/base
-INSTANCE_POWER ?= build/checks/power/full_instances.tsv
+INSTANCE_POWER ?= build/checks/power/peak_instances.tsv
 IR_THREADS ?= 4
 IR_DIR := build/checks/ir
 IR_CHECK = python3 scripts/ir_check.py --def $(FINAL_RESULTS)/6_final.def --power $(INSTANCE_POWER) \
@@ -10,7 +10,7 @@ IR_CHECK = python3 scripts/ir_check.py --def $(FINAL_RESULTS)/6_final.def --powe
 
 .PHONY: check-ir check-ir-test
 
-# static drop at 1.25 times full load, with a map of each rail
+# static drop at 1.25 times the peak load, with a map of each rail
 check-ir:
 	@$(IR_CHECK) --out $(IR_DIR)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop of sra at 1.25 times full-load power, from the bumps, on both rails."""
+"""Static IR drop of sra at 1.25 times peak-load power, from the bumps, on both rails."""
 import argparse
 import csv
 import gzip
@@ -186,7 +186,7 @@ def run(args):
         if not low <= value <= high:
             raise CannotRun(f"{layer} resistance {value:g} ohm is outside {low:g} to {high:g} ohm, check the units")
     print(f"ir_check: load {load['cells']} cells {load['cell_power']:.4f} W and {load['macros']} macros "
-          f"{load['macro_power']:.4f} W at 1.25 times full load, {load['total']:.4f} W in all")
+          f"{load['macro_power']:.4f} W at 1.25 times peak load, {load['total']:.4f} W in all")
 
     failed = []
     summary = []
@@ -236,7 +236,7 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--power", required=True, help="full-load power per instance, TSV of name and watts")
+    parser.add_argument("--power", required=True, help="peak-load power per instance, TSV of name and watts")
     parser.add_argument("--sources", default="flow/power_sources.toml")
     parser.add_argument("--script", default="flow/ir_drop.tcl")
     parser.add_argument("--out", default="build/checks/ir")

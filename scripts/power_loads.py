@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the routed block at idle, quarter and full load, from testbench activity."""
+"""Standard-cell power of the routed block at idle, quarter, full and peak load, from testbench activity."""
 import argparse
 import glob
 import gzip
@@ -20,7 +20,10 @@ WINDOWS = {
     "idle": (200, 2000, 0.0, 0.0),
     "quarter": (4800, 3000, 1.8, 2.2),
     "full": (1600, 2000, 7.5, 8.0),
+    "peak": (1120, 3400, 7.5, 8.0),
 }
+# the peak window is the line-rate stream of the peak case, whose spilled vertices keep the returns busy
+LOADS = {"idle": "idle", "quarter": "quarter", "full": "full", "peak": "full"}
 
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVOURS = ["LVT", "RVT", "SLVT"]
@@ -215,7 +218,8 @@ def simulate(window, args, out_dir):
     command = [sys.executable, "scripts/run_sim.py", "--threads", str(args.threads), "--timeout", str(args.sim_timeout),
                "--top", "power_tb", "--log", log, "--summary", "^power_tb: run:",
                "--files", os.path.join(args.results, "6_final.v"), args.cells, *MACRO_MODELS, "tests/power_tb.sv",
-               "--plusargs", f"+load={window}", f"+start={start}", f"+cycles={cycles}", f"+cases={args.cases}"]
+               "--plusargs", f"+load={LOADS[window]}", f"+start={start}", f"+cycles={cycles}",
+               f"+cases={args.peak_cases if window == 'peak' else args.cases}"]
     began = time.monotonic()
     result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     for line in result.stdout.splitlines():
@@ -292,20 +296,20 @@ def run_power(args, out_dir, activities, pin_counts, instances):
     lines += ["", f"read_verilog {os.path.join(args.results, '6_final.v')}", "link_design sra", f"read_sdc {sdc}",
               f"read_spef {os.path.join(args.results, '6_final.spef')}"]
     reports = {}
-    instance_report = os.path.join(out_dir, "full.instances.txt")
+    instance_reports = {window: os.path.join(out_dir, f"{window}.instances.txt") for window in ("full", "peak")}
     for window, saif in activities.items():
         reports[window] = (os.path.join(out_dir, f"{window}.annotation.txt"), os.path.join(out_dir, f"{window}.power.txt"))
         lines += ["", f"read_saif -scope {SCOPE.replace('.', '/')} {saif}",
                   f"report_activity_annotation > {reports[window][0]}",
                   f"report_power -digits 6 > {reports[window][1]}"]
-        if window == "full":
-            lines.append(f"report_power -instances [get_cells *] -digits 9 > {instance_report}")
+        if window in instance_reports:
+            lines.append(f"report_power -instances [get_cells *] -digits 9 > {instance_reports[window]}")
     script = os.path.join(out_dir, "power.tcl")
     with open(script, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     log = os.path.join(out_dir, "power.log")
-    for path in [instance_report] + [path for paths in reports.values() for path in paths]:
+    for path in list(instance_reports.values()) + [path for paths in reports.values() for path in paths]:
         if os.path.exists(path):
             os.remove(path)
     began = time.monotonic()
@@ -332,7 +336,8 @@ def run_power(args, out_dir, activities, pin_counts, instances):
         annotated = read_annotation(annotation)
         if annotated != pin_counts[window]:
             raise CannotRun(f"{annotated} pins of the {window} window were annotated, {pin_counts[window]} written")
-    return figures, read_instance_report(instance_report), seconds
+    instance_power = {window: read_instance_report(path) for window, path in instance_reports.items() if window in reports}
+    return figures, instance_power, seconds
 
 
 def read_power_report(path):
@@ -386,6 +391,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--cells", default="build/checks/cells/asap7_cells.v")
     parser.add_argument("--cases", default="tests/cases/workload")
+    parser.add_argument("--peak-cases", default="tests/cases/peak")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--sim-timeout", type=int, default=1800)
     parser.add_argument("--power-timeout", type=int, default=5400)
@@ -399,7 +405,8 @@ def main():
             raise CannotRun(f"{' '.join(unset)} not set (tools/tools.mk defines the simulator and layout commands)")
         needed = [os.path.join(args.results, name) for name in ("6_final.v", "6_final.spef", "6_final.sdc")]
         needed += [args.cells, "tests/power_tb.sv", *MACRO_MODELS]
-        needed += [os.path.join(args.cases, name) for name in ("meta.hex", "rec.hex", "desc.hex", "expect.hex")]
+        needed += [os.path.join(folder, name) for folder in (args.cases, args.peak_cases)
+                   for name in ("meta.hex", "rec.hex", "desc.hex", "expect.hex")]
         missing = [name for name in needed if not os.path.isfile(name)]
         if missing:
             raise CannotRun(f"missing {' '.join(missing)}")
@@ -413,7 +420,7 @@ def main():
         # activity of each window
         sources = {}
         lengths = {}
-        for window in ("full", "quarter", "idle"):
+        for window in ("full", "peak", "quarter", "idle"):
             if window == "idle" and args.idle_from != "idle":
                 continue
             saif, records, results, seconds = simulate(window, args, args.out)
@@ -448,7 +455,7 @@ def main():
         say(f"power run took {seconds:.0f} s, log {args.out}/power.log")
 
         cell_power = {}
-        for window in ("idle", "quarter", "full"):
+        for window in ("idle", "quarter", "full", "peak"):
             groups = figures[window]
             cell_power[window] = groups["Total"] - groups["Macro"]
             say(f"{window} standard-cell power {milliwatts(cell_power[window])} (sequential {milliwatts(groups['Sequential'])}, "
@@ -457,24 +464,26 @@ def main():
         if cell_power["full"] <= 0:
             raise CannotRun("full-load standard-cell power is not positive")
 
-        # per-instance figures of the full-load window, standard cells only
-        table = os.path.join(args.out, "full_instances.tsv")
-        total = 0.0
-        rows = 0
-        with open(table, "w") as out:
-            out.write("instance\ttotal_w\n")
-            for name, (cell, _) in instances.items():
-                if MACRO.match(cell):
-                    continue
-                if name not in instance_power:
-                    raise CannotRun(f"the instance report lacks {name}")
-                out.write(f"{name}\t{instance_power[name]:.6e}\n")
-                total += instance_power[name]
-                rows += 1
-        if abs(total - cell_power["full"]) > 0.005 * cell_power["full"]:
-            raise CannotRun(f"the instances add up to {milliwatts(total)}, the full-load report gives "
-                            f"{milliwatts(cell_power['full'])}")
-        say(f"full-load power of {rows} standard cells in {table}, adding up to {milliwatts(total)}")
+        # per-instance figures of the full-load and peak windows, standard cells only
+        for window in ("full", "peak"):
+            table = os.path.join(args.out, f"{window}_instances.tsv")
+            total = 0.0
+            rows = 0
+            with open(table, "w") as out:
+                out.write("instance\ttotal_w\n")
+                for name, (cell, _) in instances.items():
+                    if MACRO.match(cell):
+                        continue
+                    if name not in instance_power[window]:
+                        raise CannotRun(f"the {window} instance report lacks {name}")
+                    out.write(f"{name}\t{instance_power[window][name]:.6e}\n")
+                    total += instance_power[window][name]
+                    rows += 1
+            if abs(total - cell_power[window]) > 0.005 * cell_power[window]:
+                raise CannotRun(f"the instances add up to {milliwatts(total)}, the {window} report gives "
+                                f"{milliwatts(cell_power[window])}")
+            say(f"{window} power of {rows} standard cells in {table}, adding up to {milliwatts(total)}")
+        say(f"peak / full {cell_power['peak'] / cell_power['full']:.3f}")
 
         idle_share = cell_power["idle"] / cell_power["full"]
         quarter_share = cell_power["quarter"] / cell_power["full"]

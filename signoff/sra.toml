@@ -53,8 +53,13 @@ what = "constant_output"
 names = ["csr_bresp[0]", "csr_rresp"]
 reason = "the register slave answers OKAY or SLVERR on writes and OKAY on reads, so those bits never rise"
 
-# full-access macro estimates of the specification, added to each instance
+# Power is taken at the peak case's spill windows, where returning compactions fill the free
+# chunk slots of line-rate input. Full-access macro estimates of the specification are added to
+# each instance.
 [power]
+workload = "test=peak"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 macro_mw.fakeram7_128x64 = 2.5
 macro_mw.fakeram_256x128 = 5.0
 
@@ -67,3 +72,9 @@ reason = "synthesis moved twelve bits of the spill manager's head pair into the 
 [[fault]]
 patch = "tests/faults/landing_fifo_half.patch"
 fails = "bench:run/test=workload"
+
+# with one compaction in flight the returns fill only every other free chunk slot of the peak case,
+# which the bench holds to a share of 0.75
+[[fault]]
+patch = "tests/faults/one_compaction_in_flight.patch"
+fails = "bench:run/test=peak"

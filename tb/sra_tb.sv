@@ -78,6 +78,7 @@ module sra_tb;
   // run settings
   string test_name = "";
   string case_dir = "";
+  string cases_root = "";
   int    seed = 1;
   real   period_ns = 0.714;
   real   quarter_ns = 0.1785;
@@ -141,6 +142,8 @@ module sra_tb;
   int   axi_ready_delay = 0;
   int   long_stall_every = 0, long_stall_cycles = 0, stall_left = 0;
   int   rec_limit = 0, desc_limit = 0;
+  int   settle_from = -1, settle_gap = 0, settle_seen = -1;
+  longint settle_since = 0;
   bit   streams_frozen = 1'b0;
   logic [31:0] random_state = 32'h1234_5678;
   logic [31:0] scene_state = 32'h8765_4321;
@@ -451,6 +454,16 @@ module sra_tb;
     return 1'b1;
   endfunction
 
+  // from settle_from on, record beats go two at a time, one piece, and settle_gap cycles apart
+  function automatic bit pieces_apart();
+    if (rec_sent != settle_seen) begin
+      settle_seen = rec_sent;
+      settle_since = cycle;
+    end
+    if (settle_from < 0 || rec_sent <= settle_from || (rec_sent - settle_from) % 2 != 0) return 1'b1;
+    return cycle - settle_since >= longint'(settle_gap);
+  endfunction
+
   always @(negedge clk) begin
     csr_clk_en = ~csr_clk_en;
 
@@ -463,7 +476,7 @@ module sra_tb;
           rec_tvalid = 1'b1;
           rec_offer_case = 1'b0;
         end else if (rec_sent < rec_limit && (!gate_records || desc_sent >= rec_need_desc[rec_sent])
-                     && paced(rec_pause, rec_gap_percent)) begin
+                     && paced(rec_pause, rec_gap_percent) && pieces_apart()) begin
           {rec_tuser, rec_tlast, rec_tkeep, rec_tdata} = {rec_mem[rec_sent][587:580], rec_mem[rec_sent][576], rec_mem[rec_sent][575:0]};
           rec_tvalid = 1'b1;
           rec_offer_case = 1'b1;
@@ -1025,6 +1038,176 @@ module sra_tb;
     end
   endtask
 
+  // record beats that carry the last record of a spilled vertex, in stream order
+  int spill_records [KEYS];
+  int spill_ends [1024];
+  int spill_count = 0;
+
+  task automatic find_spilled_vertices();
+    int key;
+    for (int i = 0; i < KEYS; i++) spill_records[i] = 0;
+    for (int i = 0; i < rec_total; i++)
+      for (int lane = 0; lane < 8; lane++)
+        if (rec_mem[i][512 + 8 * lane]) begin
+          key = int'(rec_mem[i][587:580]) * 1024 + int'(rec_mem[i][64 * lane + 54 +: 10]);
+          spill_records[key]++;
+        end
+    spill_count = 0;
+    for (int i = 0; i < rec_total && spill_count < 1024; i++)
+      for (int lane = 0; lane < 8; lane++)
+        if (rec_mem[i][512 + 8 * lane]) begin
+          key = int'(rec_mem[i][587:580]) * 1024 + int'(rec_mem[i][64 * lane + 54 +: 10]);
+          if (spill_records[key] > 16) spill_records[key] = -spill_records[key];
+          if (spill_records[key] < 0) begin
+            spill_records[key]++;
+            if (spill_records[key] == 0) spill_ends[spill_count++] = i;
+          end
+        end
+  endtask
+
+  task automatic read_counter(input int index, output logic [31:0] value);
+    logic [1:0] response;
+    csr_read(RECORDS + 12'(4 * index), value, response);
+    if (!failed && response != OKAY) fail($sformatf("read of %s answered %0d", counter_name(index), response));
+  endtask
+
+  // One window per spilled vertex, from 64 to 320 cycles after the beat with its last record was taken,
+  // while its compactions run and the fillers stream. The floor sits midway between the shares that
+  // two and one compactions in flight allow.
+  localparam int PEAK_OPEN = 64;
+  localparam int PEAK_CLOSE = 320;
+  localparam real PEAK_SHARE_FLOOR = 0.75;
+
+  task automatic peak_run();
+    logic [31:0] free_start, spill_start, free_end, spill_end;
+    longint last_taken;
+    int free_total, spill_total;
+    real share, from_ns, to_ns;
+
+    find_spilled_vertices();
+    if (spill_count < 2) begin
+      fail($sformatf("peak needs two spilled vertices or more, the case has %0d", spill_count));
+      return;
+    end
+    rec_limit = rec_total;
+    desc_limit = desc_total;
+    free_total = 0;
+    spill_total = 0;
+
+    for (int k = 0; k < spill_count && !failed; k++) begin
+      while (!failed && rec_sent <= spill_ends[k]) tick();
+      if (rec_sent > spill_ends[k] + 1) begin
+        fail($sformatf("window %0d: the last record beat of the spilled vertex went by unseen", k));
+        return;
+      end
+      last_taken = cycle;
+      while (!failed && cycle < last_taken + PEAK_OPEN) tick();
+      if (k == 0) from_ns = $realtime;
+      read_counter(C_FREE, free_start);
+      read_counter(C_SPILL_CHUNKS, spill_start);
+      while (!failed && cycle < last_taken + PEAK_CLOSE) tick();
+      read_counter(C_FREE, free_end);
+      read_counter(C_SPILL_CHUNKS, spill_end);
+      to_ns = $realtime;
+      free_total += int'(free_end - free_start);
+      spill_total += int'(spill_end - spill_start);
+    end
+    if (failed) return;
+
+    while (!failed && !(inputs_done() && batches_done(0, batch_count - 1))) tick();
+    finish_run(1'b1);
+    if (failed) return;
+    throughput_figures("peak_records_per_cycle", 1'b0);
+    $display("peak windows: %0d of %0d cycles, %0d free chunk cycles, %0d spill chunks", spill_count,
+             PEAK_CLOSE - PEAK_OPEN, free_total, spill_total);
+    if (free_total == 0) begin
+      fail("FREE_CHUNKS did not move in the windows, so peak_free_slot_share has no value");
+      return;
+    end
+    share = real'(spill_total) / real'(free_total);
+    $display("FIGURE peak_free_slot_share %.4f", share);
+    // the span of the windows gives the activity for power
+    $display("FIGURE peak_from_ns %.3f", from_ns);
+    $display("FIGURE peak_to_ns %.3f", to_ns);
+    if (share < PEAK_SHARE_FLOOR)
+      fail($sformatf("peak_free_slot_share %.4f is below the floor of %.2f (%0d spill chunks in %0d free chunk cycles)",
+                     share, PEAK_SHARE_FLOOR, spill_total, free_total));
+  endtask
+
+  // random_1 with seed 1, then random_2 with seed 2 and long result stalls, each from a reset of both domains
+  task automatic random_run();
+    stream_run();
+    finish_run(1'b1);
+    if (failed) return;
+
+    // the streams are idle here, so the source and sink state can start over
+    checks_on = 1'b0;
+    csr_checks_on = 1'b0;
+    rec_limit = 0;
+    desc_limit = 0;
+    rec_sent = 0;
+    desc_sent = 0;
+    rec_taken = 0;
+    desc_taken = 0;
+    rec_offer_serial = -1;
+    desc_offer_serial = -1;
+    for (int i = 0; i < COUNTERS; i++) begin
+      cleared[i] = 0;
+      added[i] = 0;
+    end
+    seed = 2;
+    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
+    scene_state = random_state ^ 32'h5555_aaaa;
+    long_stall_every = 1500;
+    long_stall_cycles = 400;
+    test_name = "random_2";
+    case_dir = {cases_root, "/random_2"};
+    load_case(1);
+    if (failed) return;
+    cycle_limit = cycle + 300000 + 64 * longint'(rec_total + desc_total + expect_total);
+    last_progress = cycle;
+    apply_reset();
+    stream_run();
+    finish_run(1'b1);
+  endtask
+
+  // the last batch of spill_capacity holds overflowing spilled vertices whose pieces each write one
+  // pair to bucket 0. with the pieces 96 cycles apart every landing write finds no compaction in
+  // flight, so writes 4 and 6 to 15 start one compaction each, and the result of the fifteenth's
+  // overflows the vertex. with its drain-end chunk each vertex sends exactly 12 spill chunks.
+  localparam int SETTLED_CHUNKS = 12;
+  localparam int SETTLED_GAP = 96;
+
+  task automatic spill_capacity_run();
+    logic [31:0] chunks_before;
+    int last, vertices;
+    logic [1:0] response;
+    last = batch_count - 1;
+    run_until(last - 1);
+    ticks(64);
+    if (failed) return;
+    csr_read(RECORDS + 12'(4 * C_SPILL_CHUNKS), chunks_before, response);
+    if (!failed && response != OKAY) fail($sformatf("read of SPILL_CHUNKS answered %0d", response));
+    if (failed) return;
+
+    vertices = 0;
+    for (int i = 0; i < expect_total; i++)
+      if (expect_mem[i][63:56] == batch_number[last] && expect_mem[i][65] && expect_mem[i][44]) vertices++;
+    if (vertices == 0) begin
+      fail($sformatf("batch %0d holds no overflowing spilled vertex", batch_number[last]));
+      return;
+    end
+
+    settle_from = rec_start[last];
+    settle_gap = SETTLED_GAP;
+    stream_run();
+    finish_run(1'b1);
+    if (!failed && final_counters[C_SPILL_CHUNKS] - chunks_before != 32'(SETTLED_CHUNKS * vertices))
+      fail($sformatf("SPILL_CHUNKS rose by %0d over batch %0d, expected %0d for %0d vertices with pieces %0d cycles apart",
+                     final_counters[C_SPILL_CHUNKS] - chunks_before, batch_number[last], SETTLED_CHUNKS * vertices,
+                     vertices, SETTLED_GAP));
+  endtask
+
   task automatic reset_core_run();
     logic [31:0] values [COUNTERS];
     int rec_after, desc_after, desc_cut;
@@ -1459,16 +1642,16 @@ module sra_tb;
       cleared[i] = 0;
       added[i] = 0;
     end
-    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
-    case_dir = {case_dir, "/", test_name};
+    if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
+    case_dir = {cases_root, "/", test_name == "random" ? "random_1" : test_name};
 
     if (!(test_name inside {"workload", "throughput", "spill_few", "spill_capacity", "parity_stay", "spill_distinct", "drain_stop",
-                            "reset_core", "reset_csr", "csr_bist", "random_1", "random_2"})) begin
+                            "reset_core", "reset_csr", "csr_bist", "random", "random_1", "random_2", "peak"})) begin
       fail($sformatf("unknown run '+test=%s'", test_name));
     end
 
     // pacing of each run
-    if (test_name == "random_1" || test_name == "random_2") begin
+    if (test_name inside {"random", "random_1", "random_2"}) begin
       gate_records = 1'b0;
       rec_gap_percent = 30;
       desc_gap_percent = 30;
@@ -1504,6 +1687,9 @@ module sra_tb;
       end else if (test_name == "reset_core") reset_core_run();
       else if (test_name == "reset_csr") reset_csr_run();
       else if (test_name == "csr_bist") csr_bist_run();
+      else if (test_name == "spill_capacity") spill_capacity_run();
+      else if (test_name == "peak") peak_run();
+      else if (test_name == "random") random_run();
       else begin
         stream_run();
         finish_run(1'b1);

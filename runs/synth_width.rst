@@ -26,17 +26,19 @@ corner with LVT, RVT and SLVT cells.
      - 18,763
      - +16 ps
 
-W stays at 16. Neither width comes near the planned 85,000 cells, so the count cannot choose between
-them, and W = 8 breaks the throughput target at average degree 8: a chunk then holds only whole
-vertices of eight records or fewer, so every vertex of degree 9 to 16 spills and two consecutive
-chunks hold only more than eight records between them, which is four a cycle in the worst case.
+W stays at 16. Neither width comes near the estimate of about 85,000 cells, so the count cannot choose
+between them. The throughput target is eight records per cycle for vertices of degree W or less at an
+average degree of eight or more. W = 8 would meet its own target, but the target would then cover only
+vertices of degree 8 or less. Vertices of degree 9 to 16 would spill and leave the line-rate path.
 
-The excess over the plan comes from three places, read from the netlist and the unit syntheses:
+The excess over the estimate comes from three places, read from the netlist and the unit syntheses:
 
-* one inverter per flop (27,649 INVx1 against 44,041 flops), because the kit's only flop with a scan
-  twin has an inverted output and synthesis keeps every register's polarity;
+* inverters on the flops' outputs (27,649 INVx1 against 44,041 flops), because the kit's only flop
+  with a scan twin has an inverted output and synthesis keeps every register's polarity;
 * the candidate queue (about 24,600 cells for 5,856 flops), whose write and release networks are wide;
 * the eight-chunk landing FIFO of the spill manager (about 9,300 flops).
 
-At about 160,000 cells the block is above the 110,000 cells that a whole sign-off run of one level is
-known to fit on this machine, so the size is listed as open in the pending list.
+The specification's sizes table, under sizes and margins, now gives the measured counts by unit of the
+netlist of commit 40bcb1d, 182,659 cells and 51,087 flops, counted by ``python3 scripts/unit_sizes.py
+build/synth/sra.v --report build/synth/sra.cells.txt``. Whole sign-off runs at that size fit the
+machine, in 2 h 48 min on 12 cores.

@@ -52,7 +52,9 @@ export HOLD_SLACK_MARGIN = 10
 export SRA_SDC_FILE = $(SDC_FILE)
 export SRA_SHIFT_SDC_FILE = $(abspath $(FLOW_DIR)../constraints/sra_shift.sdc)
 export SRA_SHIFT_MODE_TCL = $(FLOW_DIR)shift_mode.tcl
-export SRA_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Sign-off's extraction read the fast corner's hold 1.5 ps below the flow's on the routed layout, so
+# the route repair aims 2 ps higher to keep about 10 ps at sign-off.
+export SRA_HOLD_MARGIN = 12
 
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_prepare.tcl

@@ -2,9 +2,12 @@ Static IR drop check
 ====================
 
 The supply grid of the block must hold the static drop on each rail, VDD and VSS, to 3% of the supply
-at 1.25 times full-load power. The check solves both rails of the final layout with OpenROAD's power
-grid analysis, fed from the bumps that sign-off also uses, and draws a map of each rail. Sign-off judges
-the drop at full-load power on its own. This check is the 1.25 times analysis, with the pictures.
+at 1.25 times full-load power. Full load here is the peak draw, the ``peak`` case of line-rate input
+whose spill passes fill the free sorter slots, which draws 1.257 times the standard-cell power of the
+``workload`` case (power_check.rst). The check solves both rails of the final layout with OpenROAD's
+power grid analysis, fed from the bumps that sign-off also uses, and draws a map of each rail.
+Sign-off judges the drop at the peak case's power on its own. This check is the 1.25 times analysis,
+with the pictures.
 
 Running the check
 -----------------
@@ -32,8 +35,8 @@ Running the check
      - ``build/pnr/results/asap7/sra/base``
      - folder of ``6_final.def``
    * - ``INSTANCE_POWER``
-     - ``build/checks/power/full_instances.tsv``
-     - power of each instance at full load, tab separated: instance name, watts
+     - ``build/checks/power/peak_instances.tsv``
+     - power of each instance at peak load, tab separated: instance name, watts
    * - ``IR_THREADS``
      - 4
      - threads of ``openroad``
@@ -46,7 +49,7 @@ one set, a grid resistance outside the range of the platform, or a missing map g
 Load
 ----
 
-Every standard cell draws 1.25 times its full-load power from ``INSTANCE_POWER``. The SRAM macros draw
+Every standard cell draws 1.25 times its peak power from ``INSTANCE_POWER``. The SRAM macros draw
 fixed estimates of their power at full access, scaled by the same factor, whatever the power file lists
 for them:
 
@@ -155,7 +158,23 @@ All outputs go to ``build/checks/ir``:
 Measured results
 ----------------
 
-The runs below use the final layout ``6_final.def`` of the stable design (483,299 instances with fill),
+On the routed layout of commit 015a355, rebuilt in a clone whose DEF is byte for byte that of the
+sign-off build, with the peak power of ``make check-power`` (230,279 cells, 0.1632 W at 1.25 times,
+with the macros 0.2382 W) and the 62 bumps per rail of ``flow/power_sources.toml``, ``make check-ir``
+gave:
+
+.. code-block:: text
+
+   ir_check: VDD worst 10.9 mV (1.56% of 0.70 V), average 2.4 mV, worst of 487001 cell terminals 10.9 mV at FILLER_550_3136 (171.6660, 150.9300), limit 3%: pass
+   ir_check: VSS worst 9.6 mV (1.37% of 0.70 V), average 2.5 mV, worst of 487001 cell terminals 9.6 mV at u_sorter.ranks\[0\].u_rank.side_out\[0\]$_DFF_P_ (216.1350, 206.2800), limit 3%: pass
+   ir_check: PASS VDD 1.56%, VSS 1.37% against 3% at 1.25x load, all bumps, analysis 315 s
+
+The maps are runs/sra_ir_vdd.png and runs/sra_ir_vss.png. The block uses about half of the 3% budget
+on each rail, and the chip's own drop adds to it.
+
+Earlier runs, on the 1,014-row layout with the workload's full-load power and the 55 bumps per rail
+that were then written for the first outline, found and removed a fault of the analysis itself. The
+runs below use the final layout ``6_final.def`` of the stable design (483,299 instances with fill),
 the power file ``build/checks/power/full_instances.tsv`` (0.1295 W of cells at 1.25 times, with the
 macros 0.2045 W), and ``flow/power_sources.toml`` as it stands (55 bumps and 252 source points per
 rail).

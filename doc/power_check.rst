@@ -6,6 +6,14 @@ check measures the standard-cell power of the routed ``sra`` at three loads, fro
 testbench ``tests/power_tb.sv`` drives through the final netlist, and compares idle and quarter load
 with full load. It also confirms that no SRAM macro is enabled or clocked while the block is idle.
 
+Full load is the line-rate ``workload`` case, whose spilled vertices are few and short. The same
+check also measures the ``peak`` case, line-rate input whose spilled vertices keep compaction passes
+in the chunk slots that fresh input leaves free, where the block draws the most. The budgets of idle
+and quarter load are shares of the ``workload`` figure. The peak figure has no budget of its own, and
+its per-instance power is the load of the static IR check at 1.25 times. Sign-off's own power and IR
+checks take their activity from the bench's ``peak`` run as well, between its first and last
+measuring window.
+
 Running
 -------
 
@@ -36,8 +44,8 @@ routed design from ``FINAL_RESULTS`` and start neither synthesis nor layout.
 Windows
 -------
 
-Each window is a run of its own, chosen by ``+load``, with the same reset and the same case data
-(``tests/cases/workload``). Both resets are held for 16 cycles and released together. ``csr_clk_en``
+Each window is a run of its own, chosen by ``+load``, with the same reset and the case data of
+``tests/cases/workload``, except the peak window, which runs at full load on ``tests/cases/peak``. Both resets are held for 16 cycles and released together. ``csr_clk_en``
 alternates, ``res_tready`` stays high, and the test inputs stay low. No register is written, because
 the workload needs no configuration. The descriptors of a batch are sent before its
 records, as in the bench. A new beat may start only in the cycles of the load's spacing, and a beat that
@@ -62,6 +70,10 @@ is offered is held until it is taken.
      - every cycle
      - 1,600 to 3,600
      - 7.5 to 8.0
+   * - peak
+     - every cycle
+     - 1,120 to 4,520
+     - 7.5 to 8.0
 
 At quarter load the records of the first batch wait about 4,100 cycles for its descriptors, and at full
 load about 1,050, so each window opens several hundred cycles after the records begin. A window that
@@ -82,8 +94,8 @@ The power run uses OpenROAD commands only (``read_liberty``, ``read_verilog``, `
 ``read_spef``, ``read_saif``, ``report_power``), at the typical corner with the TT Liberty of the LVT,
 RVT and SLVT cells and the two fakeram views. The SDC names the slow library in ``set_driving_cell``,
 so a copy without the ``-library`` option is read. Standard-cell power is the ``Total`` row less the
-``Macro`` row, which holds exactly the 20 fakeram instances. The power of the full-load window is also
-listed per instance, and the sum over the standard cells must agree with the report within 0.5%.
+``Macro`` row, which holds exactly the 20 fakeram instances. The power of the full-load and peak
+windows is also listed per instance, and the sum over the standard cells must agree with the report within 0.5%.
 
 Idle macros are counted from the idle window's own activity. A macro counts when the net on its
 ``clk`` or ``ce_in`` pin toggled, was high or was unknown for any part of the window.
@@ -121,10 +133,10 @@ line that cannot be read, or pins left unannotated).
      - pin activity for the power run
    * - ``power.tcl``, ``power.log``, ``*.power.txt``, ``*.annotation.txt``
      - the power run and its reports
-   * - ``full_instances.tsv``
-     - full-load power of each standard cell, in W, for the static IR analysis. The first row names the
-       columns ``instance`` and ``total_w``. Names are those of the netlist without escapes, and the
-       macros are not listed.
+   * - ``full_instances.tsv``, ``peak_instances.tsv``
+     - full-load and peak power of each standard cell, in W. The peak file is the load of the static IR
+       analysis. The first row names the columns ``instance`` and ``total_w``. Names are those of the
+       netlist without escapes, and the macros are not listed.
 
 ``check-power-test`` runs the full-load and quarter-load windows into ``build/checks/power/swapped`` and
 gives the full-load activity to the idle window. It passes only when the script exits with 1 and
@@ -135,15 +147,15 @@ What is left out
 
 The simulation has no delays, so glitches are not counted and combinational power is low by their
 share. The macros' own power is left out of every figure and of the instance list. Time that a net spent
-unknown counts as neither high nor low. Only one workload is measured, in one window for each load, at
+unknown counts as neither high nor low. Two cases are measured, in one window for each load, at
 TT only. The testbench does not read the block's registers, so stalls inside the block are seen only
 through the record rate.
 
 Measured figures
 ----------------
 
-Run on ``FINAL_RESULTS=/tmp/cirun4/main/build/pnr/results/asap7/sra/base`` (226,854 standard cells,
-20 macros), with powers in mW:
+Run on the routed layout of commit 015a355 (230,279 standard cells, 20 macros), rebuilt by ``make
+final`` in a clone whose DEF is byte for byte that of the sign-off build, with powers in mW:
 
 .. list-table::
    :header-rows: 1
@@ -157,28 +169,35 @@ Run on ``FINAL_RESULTS=/tmp/cirun4/main/build/pnr/results/asap7/sra/base`` (226,
      - Macros, left out
    * - idle
      - 0.000
-     - 3.909
-     - 0.431
-     - 0.340
-     - 3.138
+     - 3.318
+     - 0.420
+     - 0.319
+     - 2.579
      - 2.578
    * - quarter
      - 2.000
-     - 32.997
-     - 12.960
-     - 9.130
-     - 10.908
-     - 4.349
+     - 32.721
+     - 13.056
+     - 8.889
+     - 10.776
+     - 4.347
    * - full
      - 7.979
-     - 103.589
-     - 46.016
-     - 31.730
-     - 25.843
-     - 8.783
+     - 103.890
+     - 46.473
+     - 31.125
+     - 26.292
+     - 8.772
+   * - peak
+     - 7.676
+     - 130.545
+     - 60.906
+     - 35.964
+     - 33.675
+     - 10.596
 
-Idle is 0.038 of full load and quarter load 0.319, and no macro was active at idle, so the check
-passed. On 4 threads the check took 4 min 22 s (simulations of 144, 48 and 5 s, power run of 37 s),
-and the test 4 min 51 s. Most of the time goes to the full-load simulation, which varied from 120 to
-144 s between runs. On the same full-load pin activity, OpenSTA 3.1.0 (``sta``) gave the same
-group figures to three digits, in 16 minutes.
+Idle is 0.032 of full load and quarter load 0.315, and no macro was active at idle, so the check
+passed. The peak window draws 1.257 times the full-load standard-cell power. Its vertices of degree 8
+and 9 in turn never share a chunk, so a fresh chunk leaves in 16 cycles of 17 and compaction passes
+take most of the rest, and the sorter's and reducer's clocks run in nearly every cycle. The share of
+each unit was not broken down. On 4 threads the check took 4 min 7 s (simulations of 66, 106, 30 and 3 s, power run of 24 s).

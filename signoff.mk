@@ -12,8 +12,9 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-checks signoff-checks-test || status=1; \
 	exit $$status
 
+# RELEASE=1 applies the release bars, under which nothing may be open
 signoff-run: $(SIGNOFF_FILES) $(NETLIST)
-	signoff run signoff/sra.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WHOLE) --record
+	signoff run signoff/sra.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WHOLE) --record $(if $(RELEASE),--release)
 
 signoff-checks: final
 	$(MAKE) --no-print-directory -k check checks-final check-sorter-latency check-spill-cases check-shares-final check-power \

@@ -23,6 +23,10 @@ and an AXI4-Lite request taken while another was unanswered. New stimulus in ``s
    * - with faults injected into the macro models, ``signoff run --only mutants -j 8``
      - 29 of 30
      - 17 of 20
+   * - with the count of spill chunks in ``spill_capacity``, ``signoff run --only
+       lock,design,bench,coverage,mutants -j 4`` at commit 6508b69
+     - 30 of 30
+     - 17 of 20
 
 The macro models take a fault mask from the testbench, and a macro whose bit is set reads bit 0 of
 every word inverted. ``csr_bist`` ends with six BIST runs on the idle block: in run k macro m is faulty

@@ -214,3 +214,21 @@ the slow corner in ps, with the specification's derates and uncertainty.
      -
      - 56.30% starting utilization
      - commit 0987c92
+   * - route_modes (hold_modes.rst)
+     - GDS, 1,015 rows, hold repaired in both modes to 10 ps
+     - +10.2 (flow), +15.3 (sign-off)
+     - 0
+     - +8.6 (sign-off, FF, both modes)
+     - 0
+     - 0 router markers
+     - 56.42% starting utilization
+     - commit 73be5af
+   * - route_hold12 (hold_modes.rst)
+     - GDS, 1,015 rows, hold repaired in both modes to 12 ps
+     - +10.1 (flow), +15.3 (sign-off)
+     - 0
+     - +10.5 func, +9.5 shift (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 56.42% starting utilization, 230,279 cells
+     - commit 015a355

@@ -18,9 +18,9 @@ signoff-run: $(SIGNOFF_FILES) $(NETLIST)
 
 signoff-checks: final
 	$(MAKE) --no-print-directory -k check checks-final check-sorter-latency check-spill-cases check-shares-final check-power \
-		check-ir check-views
+		check-ir check-views check-notch
 
 signoff-checks-test: final
 	$(MAKE) --no-print-directory -k check-reset-x-test check-scan-shift-test check-bist-netlist-test \
 		check-sorter-latency-test check-spill-cases-test check-shares-test check-power-test check-ir-test \
-		check-views-test
+		check-views-test check-notch-test

@@ -5,6 +5,10 @@ The accumulator is handed to chip integration as one flat hard block, ``sra``, w
 Liberty views, netlist, SPEF and SDC. The chip places eight copies, each beside its gather engine,
 which sits in the block's north-east notch.
 
+Figures without another source were measured on the layout of commit 015a355 rebuilt in a clone,
+whose DEF is byte for byte that of the layout under sign-off: 1,015 rows, 230,279 standard cells and
+20 SRAM macros.
+
 Hand-off views
 --------------
 
@@ -21,102 +25,426 @@ check-views`` holds them to the layout. ``MANIFEST`` there lists their SHA-256 s
    * - ``sra.lef``
      - abstract: the bounding box of the L as its size, every signal pin on the outline's edge, the
        supply straps on M9 as pins ``VDD`` and ``VSS``, and obstructions on every layer over the L
-       only, so the notch stays free, opened at every pin; the notch pins stand 0.1 um back from
-       the edge, and the strip between each and the edge is open at the pin's width
+       only, so the notch stays free, opened at every pin. The notch pins stand 0.1 um back from
+       the edge, and the strip between each and the edge is open at the pin's width.
    * - ``sra.v``, ``sra.pg.v``
      - the routed netlist, without and with the supply connections
    * - ``sra.spef``
      - parasitics extracted by the layout flow from the routed wires, one extraction for all corners
    * - ``sra_func.sdc``, ``sra_shift.sdc``
-     - the block's constraints of each mode, with the port budgets below; they take the mean clock
+     - the block's constraints of each mode, with the port delays below, which take the mean clock
        arrival from the sign-off command's SDC helper
    * - ``sra_MODE_CORNER.lib``
      - timing views of the modes ``func`` and ``shift`` at SS, TT and FF, one cell ``sra``
 
 Each timing view comes from a session of its own that holds one corner only, and from the mode's
-constraints without driving cells, loads, clock uncertainty and port budgets: the chip gives those at
+constraints without driving cells, loads, clock uncertainty and port delays: the chip gives those at
 its own level. The views carry the clock tree's insertion delay in their arcs, so the chip times the
 block with a propagated clock to its ``clk`` pin. In ``func`` the register clock ``csr_clk`` is made
-inside the block, and the ``csr_*`` ports' checks and arcs in the view refer to ``clk``.
+inside the block, and the ``csr_*`` ports' checks and arcs in the view refer to ``clk``. The minimum
+period of ``clk`` in the ``func`` views, register to register without uncertainty, is 683.9 ps at SS,
+536.0 ps at TT and 473.2 ps at FF.
 
 The views' setup and hold checks at the inputs include the block's derates (5% on cells and wires,
 10% on the macros), but the layout flow's view writer, ``write_timing_model``, leaves the derates out
 of the clock-to-output and clock tree arcs. Time every ``sra`` instance with the chip's cell derate of
-5% early and late (``set_timing_derate -cell_delay``), which restores them; a derate on timing
-checks must not be applied to it. With that derate, ``make check-views`` found every port's worst
-setup and hold slack in a top holding the view alone within 0.73 ps of the flat routed block's, in
-both modes at all three corners (runs/views.rst); without it, the outputs' setup and hold slack read up to
-26.6 ps too high at SS.
+5% early and late (``set_timing_derate -cell_delay``), which restores them. A derate on timing checks
+must not be applied to it. With that derate, ``make check-views`` found every port's worst setup and
+hold slack in a top holding the view alone within 0.77 ps of the flat routed block's, in both modes at
+all three corners (run record "Hand-off views of the routed layout"). Without it, the first views
+read the outputs' setup and hold slack up to 26.6 ps too high at SS.
 
 Both modes hold ``scan_en`` constant, low in ``func`` and high in ``shift``, so neither view times it,
 and neither has arcs for the unread inputs (``csr_wdata[31:8]``, ``csr_wstrb``, ``desc_tdata[47:0]``)
-or the constant outputs (``csr_bresp[0]``, ``csr_rresp``). The chip switches ``scan_en`` with the
-clock stopped or slow, as the shift mode assumes.
+or the constant outputs (``csr_bresp[0]``, ``csr_rresp``).
 
 The macros have typical timing views only, so every view's timing through a macro is an estimate.
-``sra.lef`` keeps the bounding box as its size: a placer that blocks a macro's whole box needs the
-notch opened for the gather engine by hand.
 
 Clocks
 ------
 
-``clk`` is the only clock pin. The chip's clock controller drives ``csr_clk_en`` high in alternate
-cycles of ``clk``, and keeps it alternating through both resets, because the register domain's clock
-``csr_clk`` is made inside the block by a clock gate on ``clk``. The AXI4-Lite master of the chip must
-run on the same phase, that is, on the edges of ``clk`` that follow a cycle with ``csr_clk_en`` high.
-No path into or out of the block is asynchronous.
+``clk`` is the only clock pin, with a period of 714 ps. The register domain's clock ``csr_clk`` is made
+inside the block by a kit clock gate on ``clk``, enabled by ``csr_clk_en`` registered without reset.
+``csr_clk`` has a rising edge at every rising edge of ``clk`` that follows one at which ``csr_clk_en``
+was sampled high. The chip's clock controller drives ``csr_clk_en`` high in alternate cycles of
+``clk`` and keeps it alternating through both resets, so ``csr_clk`` runs at 1,428 ps. The AXI4-Lite
+master of the chip must run on the same phase, on the ``csr_clk`` edges. No path into or out of the
+block is asynchronous.
+
+The clock tree's insertion delay from the ``clk`` pin to the registers averages 323.7 ps at SS and
+212.6 ps at FF (the layout flow's final timing report). The port delays below count from that mean
+arrival, not from the pin.
+
+Port timing
+-----------
+
+Each port has an external delay from the mean clock arrival at the block's registers, which the
+sign-off command's SDC helper takes at the register whose clock arrives nearest the mean. An input's
+maximum delay is the latest time after that arrival at which the chip may still change it, and its
+minimum delay the earliest. An output's maximum delay is the chip's share of the cycle after the pin,
+its wire and its capturing register's setup, and its minimum delay the chip's hold requirement.
+
+.. list-table:: Mode ``func``, ``clk`` at 714 ps and ``scan_en`` low
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - ``rec_tdata``, ``rec_tkeep``, ``rec_tuser``, ``rec_tvalid``, ``rec_tlast``
+     - in
+     - ``clk``
+     - 290
+     - 0
+   * - ``desc_tdata``, ``desc_tuser``, ``desc_tvalid``, ``desc_tlast``
+     - in
+     - ``clk``
+     - 290
+     - 0
+   * - ``res_tready``
+     - in
+     - ``clk``
+     - 290
+     - 0
+   * - ``rec_tready``, ``desc_tready``
+     - out
+     - ``clk``
+     - 360
+     - 0
+   * - ``res_tdata``, ``res_tkeep``, ``res_tvalid``, ``res_tlast``
+     - out
+     - ``clk``
+     - 360
+     - 0
+   * - ``csr_clk_en``, ``rst_n``, ``scan_in``, ``mbist_start``
+     - in
+     - ``clk``
+     - 357
+     - 0
+   * - ``scan_out``, ``mbist_done``, ``mbist_fail``
+     - out
+     - ``clk``
+     - 357
+     - 0
+   * - ``csr_rst_n``, ``csr_awaddr``, ``csr_awvalid``, ``csr_wdata``, ``csr_wstrb``, ``csr_wvalid``,
+       ``csr_bready``, ``csr_araddr``, ``csr_arvalid``, ``csr_rready``
+     - in
+     - ``csr_clk``
+     - 714
+     - 0
+   * - ``csr_awready``, ``csr_wready``, ``csr_bresp``, ``csr_bvalid``, ``csr_arready``, ``csr_rdata``,
+       ``csr_rresp``, ``csr_rvalid``, ``csr_irq``
+     - out
+     - ``csr_clk``
+     - 714
+     - 0
+
+The register reset ``csr_rst_n`` belongs to the register domain and counts from ``csr_clk``, where
+714 ps is half its period. In the mode ``shift`` (``clk`` at 10 ns, ``scan_en`` high) every port but
+``clk`` and ``scan_en`` has a maximum delay of 5,000 ps, half the shift period, and a minimum delay of
+0 from the mean arrival of ``clk``. Both modes add 20 ps of setup and 8 ps of hold uncertainty, drive
+every input with a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``csr_rst_n`` the register domain. Both are synchronous and active
+low, and registered at the pin. Each takes three cycles of its own clock to take effect and must be
+held low at least that long, three cycles of ``clk`` for ``rst_n`` and three of ``csr_clk`` (six of
+``clk``) for ``csr_rst_n``. ``csr_clk_en`` must alternate during both, because ``csr_rst_n`` is
+sampled on ``csr_clk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Input budget
-     - Output budget
-   * - ``rec_*``, ``desc_*``, ``res_*``
-     - ``clk``
-     - 290 ps
-     - 360 ps
-   * - ``csr_*``
-     - ``csr_clk``
-     - 714 ps
-     - 714 ps
-   * - ``csr_clk_en``, resets, ``scan_*``, ``mbist_*``
-     - ``clk``
-     - 357 ps
-     - 357 ps
+   * - Reset
+     - While low
+     - After it
+   * - ``rst_n``
+     - ``rec_tready``, ``desc_tready``, ``res_tvalid``, ``mbist_done`` and ``mbist_fail`` are low. The
+       pipeline, tables, counters, ``STATUS`` sticky bits and ``BIST_RESULT`` are cleared. The
+       register domain keeps its configuration and keeps answering. ``STATUS.CORE_RESET`` reads 1,
+       the counters read zero, and a write that sets ``COUNT_CLEAR`` or ``BIST_START`` answers
+       SLVERR.
+     - The stream inputs may accept from the fourth rising edge of ``clk`` after ``rst_n`` is sampled
+       high. Both expected batch numbers are ``RESTART_BATCH``.
+   * - ``csr_rst_n``
+     - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq``
+       are low, and ``IRQ_ENABLE`` and ``RESTART_BATCH`` return to zero. The core keeps streaming.
+     - The AXI4-Lite slave may accept from the fourth rising edge of ``csr_clk`` after ``csr_rst_n``
+       is sampled high.
 
-Budgets count from the mean clock arrival at the block's registers. Every input is characterized with
-a ``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load.
+Either reset may be applied alone, and at power-up they may rise in either order. The core loads
+both expected batch numbers from ``RESTART_BATCH`` in every cycle of its reset, so the value that
+counts is the one held when the core reset ends. A write to ``RESTART_BATCH`` after that takes effect
+only at the next core reset or BIST run. If ``csr_rst_n`` is still low when the core reset ends, the
+core starts at batch 0. To start at another batch, the chip releases ``csr_rst_n`` first, writes
+``RESTART_BATCH`` while ``rst_n`` is still low, and then releases ``rst_n``.
 
-Resets and restart
-------------------
-
-``rst_n`` and ``csr_rst_n`` are synchronous, active low, and each needs at least three cycles of its
-clock. After a core reset the host must write ``RESTART_BATCH`` with a batch number that neither stream
-had begun, then send descriptors and records from that batch on. Beats of other batches are discarded
-and counted, so the gather engine may finish the batch that it was sending. The register domain may be
-reset alone while traffic flows.
+The same holds for a core reset in mid-traffic. The host writes ``RESTART_BATCH`` with a batch
+number that neither stream had begun, before the reset or while it lasts, and sends
+descriptors and records from that batch on once the reset has ended. Beats of other batches are
+accepted, discarded and counted, so the gather engine may finish the batch that it was sending. The
+register domain may be reset alone while traffic flows, after which the host writes ``IRQ_ENABLE``
+and ``RESTART_BATCH`` again. ``mbist_start`` held high through a core reset starts no run.
 
 Memory BIST
 -----------
 
-A run is requested by a rising edge of ``mbist_start`` or by ``CTRL.BIST_START``. Each stream input
-closes at the end of its batch, the run takes about 2,600 cycles once the block has drained, and the
-block then restarts both streams at ``RESTART_BATCH`` as after a core reset. ``mbist_done`` and
-``mbist_fail`` give the outcome at the pins, ``BIST_RESULT`` the failing macros.
+The BIST controller runs March C- (ten operations at each of 256 addresses, of which the vertex-table
+macros take the first 128) on all 20 macros at once. A run is requested by a rising edge of
+``mbist_start``, sampled on ``clk``, or by writing 1 to ``CTRL.BIST_START`` (bit 1 at 0x004). From
+the request on, each stream input closes at the end of its current batch, and the run starts once
+both inputs are closed and no result is outstanding. A core reset cancels a pending request.
+``mbist_done`` falls at the request and rises when the run ends, and ``mbist_fail`` is valid while
+``mbist_done`` is high. ``STATUS.BIST_DONE`` (bit 3) and ``STATUS.BIST_FAIL`` (bit 4) give the same
+outcome to the host, sticky and cleared by writing ones, and can raise ``csr_irq``. A run destroys the
+table contents, so the block then restarts both streams at ``RESTART_BATCH`` as after a core reset.
 
-Test
+On the idle block, ``mbist_done`` rose 2,568 cycles of ``clk`` (1.83 us) after the rising edge of
+``mbist_start``, 2,560 of them in the March sequence. This is the BIST simulation of the routed
+netlist, which counted 2,564 cycles from the end of a four-cycle start pulse. With traffic, the
+batches in flight drain first.
+
+``BIST_RESULT`` (0x014) holds a fail flag for each macro from the last completed run. A core reset
+clears it, and a register reset leaves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Macro
+     - Instance, n = bit number
+   * - 7:0
+     - vertex table, buffer 0, banks 0 to 7 (``fakeram7_128x64``)
+     - ``u_vertex_table.buffers[0].banks[n].u_sram.u_macro``
+   * - 15:8
+     - vertex table, buffer 1, banks 0 to 7 (``fakeram7_128x64``)
+     - ``u_vertex_table.buffers[1].banks[n-8].u_sram.u_macro``
+   * - 19:16
+     - spill macros 0 to 3 (``fakeram_256x128``)
+     - ``u_spill_manager.g_macro[n-16].u_sram.u_macro``
+
+Scan
 ----
 
-Scan is full scan in 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, shifted at 100 MHz with
-``scan_en`` high. The kit's scan flop has only an inverted output, so each chain's data comes out
-inverted at every flop it passes. The chain lengths and order are written by the layout flow.
+Scan is full scan of all 51,087 flops in 32 chains from ``scan_in[n]`` to ``scan_out[n]``, shifted
+at 100 MHz with ``scan_en`` high. The kit's scan flop has only an inverted output, so the data is
+inverted at every flop it passes, and a chain of odd length inverts.
 
-Physical
---------
+.. list-table::
+   :header-rows: 1
 
-Records enter on the notch's horizontal inner edge and descriptors on its vertical inner edge. Results
-and AXI4-Lite leave on the south edge. Clock, resets, scan and BIST pins are on the west edge. Signals
-use M1 to M7. M8 and M9 carry the supply mesh over the L, fed from bumps at a 50 um pitch, and nothing
-of the block lies over the notch.
+   * - Chains
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 14
+     - 1,597
+     - inverted
+   * - 15 to 31
+     - 1,596
+     - same polarity
+
+The layout flow writes the flop order of every chain to its report ``scan_chains.txt``.
+
+``scan_en`` must be held high for the whole shift and low for capture and in functional use. Neither
+mode times it, and in the flat layout it reaches its last clock gate 756 ps after the edge at the
+``clk`` pin at SS, more than a functional cycle. The chip therefore switches ``scan_en`` only with
+``clk`` stopped or running at the shift rate. During shift ``scan_en`` also holds every clock gate
+open, so ``csr_clk`` follows every ``clk`` pulse whatever ``csr_clk_en`` does. A capture with
+``scan_en`` low is timed by the mode ``func``.
+
+Outline and notch
+-----------------
+
+The block is an L, a 365.418 x 274.05 um rectangle less its north-east corner, in block coordinates
+with the origin at the south-west corner. Its height is 1,015 rows of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die area in the DEF
+     - (0, 0) (0, 274.05) (219.24, 274.05) (219.24, 150.66) (365.418, 150.66) (365.418, 0) um
+   * - notch
+     - x from 219.24 to 365.418 um and y from 150.66 to 274.05 um, 146.178 x 123.39 um
+   * - area of the L
+     - 82,106 um2
+
+No cell, macro, pin, signal wire, via or supply shape of ``sra`` lies in the notch. ``make
+check-notch`` found none of the routed DEF's 486,981 cells, 20 macros, 1,268 pin shapes, 2,575,902
+wire segments, 2,543,363 vias, 46,527 supply shapes and 154,897 supply vias inside it.
+``make check-notch-test`` moves one filler cell of a copy into the notch, which the check must find,
+and it did; a copy with a wire run into the notch failed as well, by hand. The nearest
+shapes, the wires and vias at the notch pins, end about 0.05 um short of the vertical inner edge and
+0.1 um short of the horizontal one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pin centres along the edge (um)
+   * - notch, horizontal inner edge (y = 150.66)
+     - ``rec_*``
+     - 587
+     - M5
+     - x from 223.644 to 360.972
+   * - notch, vertical inner edge (x = 219.24)
+     - ``desc_*``
+     - 139
+     - M4
+     - y from 155.388 to 269.292
+   * - south (y = 0)
+     - ``res_*``, ``csr_*``
+     - 398
+     - M5
+     - x from 4.332 to 280.044
+   * - west (x = 0)
+     - ``clk``, ``csr_clk_en``, ``rst_n``, ``csr_rst_n``, ``scan_*``, ``mbist_*``
+     - 72
+     - M4
+     - y from 6.156 to 267.852
+
+The notch pins are 0.024 um wide and 0.084 um deep, and stand 0.1 um back from the inner edge (the
+``rec_*`` pins from y = 150.476 to 150.560 um, the ``desc_*`` pins from x = 219.056 to 219.140 um).
+The gather engine connects to them across that strip, which the LEF leaves open at each pin's width.
+Signals use M1 to M7, and M8 and M9 carry the supply mesh over the L only.
+
+The kit's technology LEF defines no OVERLAP layer, so ``sra.lef`` cannot draw the L and gives the
+bounding box as the block's size. Its obstructions cover the L only, so a router sees the notch free,
+but a placer or floorplan check that takes the size as the block's extent sees the gather engine
+overlapping ``sra``. The chip must either add an OVERLAP layer to its own technology LEF and give
+``sra`` an OVERLAP shape with the six vertices above, or place both instances fixed and waive the
+overlap of their boxes where it lies inside the notch. The chip's DRC of the merged GDS then confirms
+the fit.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the M9 straps, 36 straps of each rail, 1.6 um wide at a 10 um pitch
+(``VDD`` centred at x = 9.66 um and every 10 um from there, ``VSS`` 5 um west of each). They run from
+y = 2.151 um to 271.899 um, and those that reach east of x = 219.24 um stop at y = 149.66 um, 1 um
+short of the notch. The block is fed from 62 ``VDD`` and 62 ``VSS`` bumps of 16 um, which alternate
+on a 25 um checkerboard, so each rail has a bump every 50 um, and which stand only where the whole pad
+lies over the L. ``flow/power_sources.toml`` lists their source points, three on each M9 strap under
+a pad.
+
+The supply current is the power divided by 0.7 V, drawn from ``VDD`` and returned on ``VSS``. The
+standard cells' power is that of the testbench's simulation of the routed netlist at TT (document
+"Power at three loads", section "Measured figures"). The macros count the specification's
+estimates at full access, 2.5 mW for each ``fakeram7_128x64`` and 5 mW for each ``fakeram_256x128``,
+60 mW for all 20, in place of the 8.8 mW that their typical-only Liberty gives at full load. Every
+total is therefore an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells (mW)
+     - Macros (mW)
+     - Total (mW)
+     - Current of each rail (mA)
+     - Mean per bump (mA)
+   * - full, line-rate ``workload`` case
+     - 103.9
+     - 60.0
+     - 163.9
+     - 234
+     - 3.8
+   * - peak, line-rate ``peak`` case
+     - 130.5
+     - 60.0
+     - 190.5
+     - 272
+     - 4.4
+   * - 1.25 times peak, the IR check's load
+     - 163.2
+     - 75.0
+     - 238.2
+     - 340
+     - 5.5
+
+The mean per bump is the rail's current over its 62 bumps. The IR analysis does not report the
+current of each bump.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% of 0.7 V, 21 mV, on each rail at 1.25 times full-load
+power, where full load is the peak case, and so 2.4% at peak. The block's own analysis takes the
+bumps as ideal sources (document "Static IR drop check", section "Measured results"). The drop of
+the chip's bumps, package and grid up to each bump adds to the block's, and must fit in what the
+block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop at 1.25 times peak
+     - Share of the 3%
+     - Left to the chip
+   * - ``VDD``
+     - 10.9 mV
+     - 1.56%
+     - 10.1 mV (1.44%)
+   * - ``VSS``
+     - 9.6 mV
+     - 1.37%
+     - 11.4 mV (1.63%)
+
+The drop is linear in the load, so at peak power the block takes 8.7 mV on ``VDD`` and 7.7 mV on
+``VSS``, and leaves 8.1 mV and 9.1 mV of the 16.8 mV that 2.4% allows. The worst nodes lie at
+(171.7, 150.9) um on ``VDD`` and (216.1, 206.3) um on ``VSS``.
+
+Checks and their limits
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - timing views against the flat block
+     - every port within 0.77 ps (setup) and 0.02 ps (hold), both modes at SS, TT and FF, pass. The
+       check failed as required on a slow view read at the fast corner and on the raw abstract.
+     - ``make check-views check-views-test``
+   * - timing of the layout
+     - setup +10.1 ps at SS, hold +12.1 ps at FF in both modes, by the layout flow's extraction.
+       Sign-off's timing check read +15.3 ps of setup at SS and +9.5 ps of hold at FF.
+     - the layout flow's final report, and run record "Hold in both modes"
+   * - notch free
+     - nothing of the block in the notch, pass. Failed as required on a cell and on a wire moved
+       into it.
+     - a DEF check outside the project
+   * - scan chains
+     - 32 chains traced, 1,596 to 1,597 flops, 15 inverting, matching the layout flow's chain list
+     - ``scripts/scan_chains.py`` on the routed netlist
+   * - scan shift
+     - 32 chains, at least 256 bits compared on each, none differs
+     - the simulator on the routed netlist, without delays
+   * - memory BIST
+     - ``mbist_fail`` 0 with fault-free macros and 1 with a stuck bit in one vertex-table macro,
+       ``mbist_done`` after 2,564 cycles in both
+     - the simulator on the routed netlist, without delays
+   * - power
+     - idle 3.2% and quarter load 31.5% of full load, peak 1.257 times full, pass
+     - document "Power at three loads"
+   * - static IR drop
+     - ``VDD`` 1.56%, ``VSS`` 1.37% against 3% at 1.25 times peak, pass
+     - document "Static IR drop check"
+
+The macros have typical models only. Every timing figure through a macro, the macros' power, and the
+supply currents and IR drop that include it are estimates.
+
+No chip-level run has used the views or the LEF, and the views are timed with the flow's single
+extraction, not with sign-off's corner parasitics. ``scan_en`` is not timed in either mode,
+and scan and BIST were simulated without delays. The BIST simulation does not read ``BIST_RESULT``
+(its bit map is the testbench's ``csr_bist`` case on the RTL). The IR check is static and leaves out
+dynamic drop, electromigration and the resistance of bumps and package. No whole sign-off run of this
+layout is recorded yet.

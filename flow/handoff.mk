@@ -108,4 +108,24 @@ check-views-test: $(HANDOFF)/MANIFEST $(VIEW_SLACKS)
 	grep -q "is covered by an obstruction on its layer" $(VIEWS)/raw_lef.log
 	@echo "check-views-test: the slow view at the fast corner, the obstructed notch and the covered pins were caught"
 
+# nothing of the block may lie in the notch, which the LEF cannot draw
+NOTCH = $$(python3 -c "import json; o = json.load(open('$(FLOW)/outline.json')); print(o['notch_x'], o['notch_y'], o['width'], o['height'])")
+NOTCH_CHECK = python3 scripts/notch_check.py --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS) --notch $(NOTCH)
+
+.PHONY: check-notch check-notch-test
+check-notch: $(FINAL).gds
+	$(NOTCH_CHECK) --def $(FINAL).def
+
+# one filler cell moved into the middle of the notch must be found
+check-notch-test: $(FINAL).gds
+	@mkdir -p $(VIEWS)
+	awk -v x=$$(python3 -c "import json; o = json.load(open('$(FLOW)/outline.json')); print(round(500 * (o['notch_x'] + o['width'])))") \
+		-v y=$$(python3 -c "import json; o = json.load(open('$(FLOW)/outline.json')); print(round(500 * (o['notch_y'] + o['height'])))") \
+		'!moved && / FILLER.* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " x " " y " )"); moved = 1 } { print }' \
+		$(FINAL).def > $(VIEWS)/filler_in_notch.def
+	! cmp -s $(FINAL).def $(VIEWS)/filler_in_notch.def
+	$(NOTCH_CHECK) --def $(VIEWS)/filler_in_notch.def > $(VIEWS)/filler_in_notch.log; test $$? -eq 1
+	grep -q "^notch_check: FAIL" $(VIEWS)/filler_in_notch.log
+	@echo "check-notch-test: the filler cell in the notch was caught"
+
 .DEFAULT_GOAL := $(handoff_goal)

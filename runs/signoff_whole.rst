@@ -1,51 +1,49 @@
 Whole sign-off run of the routed design
 =======================================
 
-``make signoff-run``, that is ``signoff run signoff/sra.toml -j 12 --out build/signoff/sra
---record``, was run at commit 8014458 on the routed layout that ``make final`` had rebuilt from a
-clean build folder. ``make route-gate`` gave the figures of the layout of
-commit 5f508a5 (route_nibble.rst) to the tenth of a picosecond: 227,331 cells and 20 macros, setup
-+11.7 ps and hold +24.5 / +10.1 ps by the flow's own extraction, no router violation, unconnected
-supply, unrouted net or illegal macro. The run covered both modes at SS, TT and FF. It started at
-16:10 and gave its verdict 2 h 48 min later, at 18:59:
+``make signoff`` was run at commit 015a355 from an empty build folder: synthesis and the layout flow
+rebuilt the routed design of the 1,015-row outline in 10 min 47 s, and ``signoff run signoff/sra.toml
+-j 12 --out build/signoff/sra --record`` then ran from 22:54 to 01:35, 2 h 42 min, with nothing on
+the pending list. ``make route-gate`` on that build reads the flow's own figures: 230,279 cells and 20
+macros, setup +10.1 ps at SS, hold +22.7 / +12.1 ps at SS / FF in both modes, no router violation,
+unconnected supply, unrouted net or illegal macro. The run covered both modes at SS, TT and FF:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 50 s
-   PASS  bench        15 of 15 items passed, 101 s
-   PASS  placement    4 of 4 items passed, 107 s
-   PASS  design       14 of 14 items passed, 114 s
-   PASS  structure    7 of 7 items passed, 127 s
-   PASS  grid         7 of 7 items passed, 166 s
-   PASS  coverage     3 of 3 items passed, 304 s
-   PASS  crossings    2 of 2 items passed, 348 s
-   PASS  equiv        6 of 6 items passed, 465 s
-   PASS  mutants      2 of 2 items passed, 509 s
-   PASS  gatesim      24 of 24 items passed, 1055 s
-   PASS  macros       11 of 11 items passed, 1258 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  bench        15 of 15 items passed, 102 s
+   PASS  placement    4 of 4 items passed, 108 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  structure    7 of 7 items passed, 130 s
+   PASS  grid         7 of 7 items passed, 163 s
+   PASS  coverage     3 of 3 items passed, 278 s
+   PASS  crossings    2 of 2 items passed, 369 s
+   PASS  equiv        6 of 6 items passed, 444 s
+   PASS  mutants      2 of 2 items passed, 483 s
+   PASS  gatesim      24 of 24 items passed, 1089 s
+   PASS  macros       11 of 11 items passed, 1416 s
    PASS  drc          3 of 3 items passed, 1649 s
-   PASS  power        3 of 3 items passed, 1799 s
-   PASS  lvs          7 of 7 items passed, 1926 s
-   PASS  electrical   13 of 13 items passed, 2121 s
-   PASS  parasitics   3 of 3 items passed, 2128 s
-   PASS  slack        36 of 36 items passed, 2141 s
-   PASS  corners      11 of 11 items passed, 2143 s
-   PASS  ir           2 of 2 items passed, 2404 s
-   PASS  rtl          7 of 7 items passed, 2674 s
-   PASS  exceptions   3 of 3 items passed, 9269 s
-   PASS  constrained  19 of 19 items passed, 9272 s
-   PASS  clocks       16 of 16 items passed, 9272 s
-   PASS  sdc          20 of 20 items passed, 9273 s
-   PASS  routing      5 of 5 items passed, 9959 s
+   PASS  electrical   13 of 13 items passed, 1731 s
+   PASS  parasitics   3 of 3 items passed, 1738 s
+   PASS  slack        36 of 36 items passed, 1752 s
+   PASS  corners      11 of 11 items passed, 1752 s
+   PASS  power        3 of 3 items passed, 1907 s
+   PASS  ir           2 of 2 items passed, 2204 s
+   PASS  rtl          7 of 7 items passed, 2310 s
+   PASS  lvs          7 of 7 items passed, 8461 s
+   PASS  exceptions   3 of 3 items passed, 8621 s
+   PASS  constrained  19 of 19 items passed, 8624 s
+   PASS  clocks       16 of 16 items passed, 8624 s
+   PASS  sdc          20 of 20 items passed, 8625 s
+   PASS  routing      5 of 5 items passed, 9560 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        1 of 1 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 149 s
-   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 142 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The 16 figures in runs/signoff.csv came out the same as in the earlier run at commit 0c0d8ce, so the
-file did not change. From the report:
+From the report, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -55,56 +53,64 @@ file did not change. From the report:
      - TT
      - FF
    * - setup slack, func
-     - +12.7 ps
-     - +115.5 ps
-     - +169.7 ps
-   * - hold slack, func and shift
-     - +24.0 ps
-     - +16.2 ps
-     - +9.4 ps
+     - +15.3
+     - +119.6
+     - +173.3
+   * - hold slack, func
+     - +24.1
+     - +18.0
+     - +10.5
    * - setup slack, shift
-     - +4,589 ps
-     - +4,691 ps
-     - +4,746 ps
-   * - port skew of clk (at most 35.7 ps)
-     - 12.1 ps
-     - 13.6 ps
-     - 13.9 ps
+     - +4,594
+     - +4,696
+     - +4,749
+   * - hold slack, shift
+     - +24.1
+     - +18.0
+     - +9.5
+   * - port skew of clk (at most 35.7)
+     - 11.8
+     - 12.1
+     - 13.4
 
-The worst setup path at every corner is the one the flow reports, from ``rec_tvalid`` to the enable
-of the clock gate ``u_rec_ingress.g_entry[1].u_entry_gate``. The mean clock arrival at the 1,675
-registers on ports of ``clk`` is 341.5 ps at SS, and the worst clock slew 30.6 ps at TT. Power over
-the bench's ``workload`` run at 714 ps is 151.9 mW at TT, with all of 953,676 pins annotated, and
-the static IR drop is 9.55 mV (1.36%) on VDD and 8.66 mV (1.24%) on VSS, at most 2.4% each. The
-router left no violation, short or open on 234,494 signal nets. DRC found no marker in the rules it
-judges, in the 208 of 1,036 windows that the deck ran on. Coverage is 100% of 1,297 lines and 99.3%
-of 452 branches, and the bench caught 29 of 30 mutants over all modules and 17 of 20 in control
-logic; the four survivors are in runs/mutants.rst. The planted fault that halves the spill
-manager's landing FIFO was caught by the ``workload`` run, at 6.92 records per cycle against 7.99.
-The bench's own figure is 7.9922 records per cycle (``goals``).
+The worst setup path at SS runs from the reducer's ``red_lanes[531]`` into the candidate queue; at TT
+and FF it is the input path from ``rec_tvalid`` to the enable of ``u_rec_ingress.g_entry[1]``'s clock
+gate. The worst hold is the shift mode's ``csr_awaddr[0]`` to ``u_csr_regs.write_select_q[1]`` at FF
+(runs/hold_modes.rst). The mean clock arrival at the 1,675 registers on ports of ``clk`` is 324.9 ps
+at SS. Power over the bench's ``peak`` run, between its first and last measuring window (803.1 to
+3,232.8 ns), is 199.6 mW at TT with all of 959,321 pins annotated, 70.6 mW of it the macros' Liberty
+power and the specification's full-access estimates. The static drop at that power is 8.95 mV
+(1.28%) on VDD and 8.14 mV (1.16%) on VSS, at most 2.4% each, from the 62 bumps per rail. The router
+left no violation, short or open on 237,441 signal nets. DRC found no marker in the rules it judges,
+in 208 of 1,036 windows. Coverage is 100% of 1,297 lines and 99.3% of 452 branches. The bench caught
+30 of 30 mutants over all modules and 17 of 20 in control logic (runs/mutants.rst). Both planted
+faults were caught: the half-depth landing FIFO by ``workload`` (6.9198 records per cycle against
+7.99), and one compaction in flight by ``peak`` (a share of 0.5000 against 0.75). The goals read
+7.9922 records per cycle and a die of 100,143 um2 against 101,000.
 
-The timing audit is most of the run. It searches from every one of the ports in turn, twice. Its
-processes started at 16:46, 36 minutes into the run; the ``shift`` mode's was done by 18:40 and the
-``func`` mode's, whose checks report at 9,269 s, by about 18:45, some 2 h per mode. The routing
-check took the next 11 minutes. The time-outs were five times the default for this run (``patience =
-5``, 300 minutes per tool), raised at commit 8014458 since the audit had reached 173 of the 180
-minutes that three times gave in the stopped run below. Memory in use, read once a minute and
-printed every few minutes, was at most 30 GB in the readings printed (16:21); the first run's peak
-was 39.6 GB.
+Against the run at commit 8014458, setup at SS gained 2.6 ps and hold at FF 0.1 ps, the die grew by
+one row, and the power figure rose from 151.9 to 199.6 mW because it now comes from the ``peak`` run.
+runs/signoff.csv holds the 20 figures of this run. The audits, one per mode, started at about 23:23
+and reported at 8,621 s. Memory was not logged in this run; ``free`` read 20 GB available while the
+audits ran alone, and at least 16 GB while a CI run went on beside them from 00:15 to 00:40.
 
 What the run leaves out, from its notes: the macros' timing and power come from typical views and
 estimates, glitch power is not counted, LVS traced the GDS's wires to the cells' pins without
-extracting devices, DRC covered 208 windows and did not judge 186,626 markers in 14 rules that
-stock blocks break too, the rtl and equiv checks compared only with scan_en low and not the scan
-outputs, 2,482 of the rtl check's 155,313 compare points rest on 64 random runs of 20,000 cycles,
+extracting devices, DRC covered 208 windows and did not judge 184,742 markers in 15 rules that stock
+blocks break too, the rtl and equiv checks compared only with scan_en low and not the scan outputs,
 scan shift was not searched for crossings, and the faults check's project copy lacks 61 built files
-of over 1 MB. The scan chains, the four-state reset, memory BIST, power at three loads and IR drop
-at 1.25 times full load are the project's own checks (``make signoff-checks``).
+of over 1 MB. Scan shift, the four-state reset, memory BIST, power at four loads, IR drop at 1.25
+times the peak load and the notch are the project's own checks (``make signoff-checks``).
 
 Earlier whole runs
 ------------------
 
-The first run that ended, at commit 0c0d8ce on the same layout, also gave SIGNOFF PASS, with 28
+At commit 8014458, on the 1,014-row layout, a run gave SIGNOFF PASS with 29 checks in 2 h 48 min:
+setup +12.7 ps at SS, hold +24.0 / +9.4 ps at SS / FF, 151.9 mW over the ``workload`` run, an IR drop
+of 1.36% on VDD from 55 bumps per rail written for the first outline, and 29 of 30 mutants. Its
+audits took about 2 h per mode, under time-outs of five times the default.
+
+The first run that ended, at commit 0c0d8ce on the same 1,014-row layout, also gave SIGNOFF PASS, with 28
 checks and the same figures in 2 h 48 min; the faults check had no fault to plant then. Each mode's
 audit ran about 2 h 2 min, and memory in use peaked at 39.6 GB in the first quarter hour, when DRC,
 LVS and the simulations ran side by side.

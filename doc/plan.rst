@@ -711,5 +711,8 @@ Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 st
 M8 and M9 mesh fed from bumps at a 50 um pitch over the L only, none over the notch. The macros join the
 grid through M5 straps over their M4 supply pins. Sign-off takes the bump positions as the supply's
 sources. Static drop is linear in current, so 3% at 1.25 times full-load power is 2.4% at full-load
-power, which is the limit that sign-off applies. For the IR analysis each 128x64 macro counts 2.5 mW
+power, which is the limit that sign-off applies. Full load for these analyses is the peak draw, the
+testbench's ``peak`` case (peak share of free chunk slots, above), whose standard cells draw about
+1.26 times those of the line-rate ``workload`` case. The budgets of idle and quarter load are shares
+of the ``workload`` case's power. For the IR analysis each 128x64 macro counts 2.5 mW
 and each 256x128 macro 5 mW at full access. Both figures are estimates.

@@ -126,7 +126,7 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 25 minutes on 4 threads from a clean checkout of commit ebd7b61,
+committed files. `make ci` took 25 minutes on 4 threads from clean checkouts of commits ebd7b61 and 6175c24,
 with an empty HOME. `make signoff` runs outside CI and alone: at commit 015a355 it took 10 min 47 s
 to rebuild the layout from an empty build folder, 2 h 42 min for the sign-off run on 12 cores
 (`SIGNOFF_CORES`), and about 35 minutes for the own checks and their tests; an earlier whole run

@@ -12,9 +12,10 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-checks signoff-checks-test || status=1; \
 	exit $$status
 
-# RELEASE=1 applies the release bars, under which nothing may be open
+# RELEASE=1 applies the release bars, under which nothing may be open, and holds the main figures to
+# the committed record instead of writing it anew
 signoff-run: $(SIGNOFF_FILES) $(NETLIST)
-	signoff run signoff/sra.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WHOLE) --record $(if $(RELEASE),--release)
+	signoff run signoff/sra.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_WHOLE) $(if $(RELEASE),--release,--record)
 
 signoff-checks: final
 	$(MAKE) --no-print-directory -k check checks-final check-sorter-latency check-spill-cases check-shares-final check-power \

@@ -7,25 +7,10 @@ batch the community move with the best modularity gain. It runs at 1.4 GHz (714 
 macros: sixteen for a double-buffered vertex table and four for the spill buffer of vertices of
 degree above 16.
 
-![routed layout](runs/sra_routed.png)
+<img src="runs/sra_routed.png" alt="routed layout" width="420">
 
-The picture is the routed layout of commit 015a355 (`make picture`), the layout that `make signoff`
-rebuilt from an empty build folder and signed off.
-
-## RTL freeze and outline
-
-The RTL was frozen at commit 31bd0c4, with the outline fixed at 1,014 rows. Two RTL changes followed,
-each with its reason: 46e20b3 clears the vertex-table wrappers' BIST mismatch flags in reset (the
-BIST simulation of the routed netlist read mbist_fail unknown), and 40bcb1d splits the gain lanes'
-products into nibbles (the routed design missed 714 ps by 69 ps on them, runs/route_freeze.rst). Any
-further RTL change needs a reason from a report, a review or a failing test.
-
-Those changes added about 2,300 cells, and the floorplan check then read the cells starting at 56.52%
-of the frozen outline, outside 56% +/- 0.5. The outline was therefore changed after freeze, at commit
-73be5af, to 1,015 rows: 365.418 x 274.05 um less a notch of 146.178 x 123.39 um, which starts the
-cells at 56.42%. Sign-off's placement report gives die_area_um2 = 100,143, the rectangle of the die
-with the notch counted, against the locked goal of at most 101,000 (whole run at commit 015a355);
-the L-shaped die itself is 82,106 um2 and its core 79,362 um2 (doc/plan.rst, floorplan).
+The routed layout of commit 015a355 (`make picture`), 365 x 274 um with the gather engine's notch at
+the north-east corner.
 
 ## Targets and results
 
@@ -61,29 +46,44 @@ last column names another run; the table of runs is [runs/runs.rst](runs/runs.rs
 | hand-off views against the routed layout | every port's slack as flat | within 0.77 ps, both modes at SS, TT and FF | views |
 | nothing of the block in the notch | none | 0 shapes | `make check-notch` |
 
-## What is closed and what is open
+## Release 1.0
 
-The design is signed off with nothing pending. `make signoff` at commit 015a355 rebuilt the layout
-from an empty build folder, and its whole sign-off run, in both modes at SS, TT and FF, ended SIGNOFF
-PASS with 29 checks passed, signoff/pending empty and both planted faults caught, in 2 h 42 min on 12
-cores (runs/signoff_whole.rst). In the same `make signoff`, every own check passed on that layout and every test target failed its faulty input as it should: the floorplan check, the four-state reset, scan shift through all 32 chains, memory BIST of the routed netlist (mbist_done after 2,564 cycles, and a stuck bit found), sorter latency, the spill cases, SLVT and gated shares, power at four loads, IR drop at 1.25 times the peak load, the hand-off views and the notch (runs/own_checks.rst).
+Release 1.0 is the commit tagged `v1.0`, the block as chip integration takes it. Its sign-off is
+`make signoff RELEASE=1` from a clean checkout of that commit: the layout is rebuilt from an empty
+build folder, the sign-off run applies its release bars, under which nothing may be open, and holds
+its main figures within 2% of runs/signoff.csv, and the own checks and their tests follow. The record
+of that run, runs/release.rst, can only be written once the run has ended, so it is committed after
+the tag.
 
-Closed in the last steps: hold is repaired and reported in both modes, and sign-off's timing meets
-hold in both with about 10 ps at FF (runs/hold_modes.rst); the outline starts the cells at 56.42%;
-the specification gives the synthesized size by unit in place of the estimate; the `peak` case gives
-sign-off's power and the IR analyses their activity; a survivor of the mutant draw now fails a count
-of spill chunks; the supply bumps that sign-off reads are written for the current floorplan, and the
-floorplan check fails when they are not.
+The figures in the table above come from the whole run of `make signoff` at commit 015a355. Since
+that commit only documents (the specification's paragraph on the IR load cases among them), run
+records, the notch check and the release switch have changed. Synthesis and the layout flow read none
+of them, so the release run rebuilds the same layout.
 
-Also closed: the specification, interface manual, design reviews and integration notes (doc/), the
-reference model and its 37 tests, the full RTL at W = 16 under RTL freeze, the testbench of twelve
-runs, the directed cases of the spill manager, the hand-off views (GDS, LEF, Liberty of both modes at
-SS, TT and FF, netlists, SPEF and SDC) held to the routed layout, the constraints of both modes,
-proofs by equivalence checking of the synthesized and the routed netlist against the RTL, and a
-layout flow to GDS with no routing overflow and no router marker. Each own check has a test target
-that shows it failing on a bad input.
+Closed at the release: sign-off with nothing pending, all targets of the table, the deliverables
+below, and the hand-off views held to the layout. Open: the known weaknesses listed under "What is
+open", none of which is on the pending list.
 
-Open or known, none of them on the pending list:
+## Deliverables
+
+| Deliverable | Where | Commit | Run that made or checked it |
+|---|---|---|---|
+| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at 6175c24 (load cases of the IR analyses) | a document; the model's tests and the testbench hold the design to it |
+| reference model | model/ | 6508b69 (peak case added) | its 37 tests in `make ci`, CI from a clean checkout of 6175c24 |
+| testbench | tb/, tests/cases/ | 6508b69 (peak case, random runs merged) | sign-off's bench at 015a355: twelve runs, coverage 100% / 99.3%, mutants 30 of 30 and 17 of 20 (runs/signoff_whole.rst) |
+| fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in `make signoff` at 015a355: cells start at 56.42%, die_area_um2 100,143 |
+| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | 015a355 | `make signoff` from an empty build folder, layout in 10 min 47 s (runs/signoff_whole.rst) |
+| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png | 015a355 layout | `make check-ir`, the `peak` case at 1.25 times: VDD 1.56%, VSS 1.37% (doc/ir_check.rst) |
+| power at zero, quarter and full load | doc/power_check.rst | 015a355 layout | `make check-power` from testbench activity: 3.2% and 31.5% of 103.9 mW, peak 130.5 mW (runs/own_checks.rst) |
+| scan simulation on the final netlist | `make check-scan-shift` | 015a355 layout | 32 chains of 1,596 to 1,597 flops, none differs (runs/own_checks.rst) |
+| memory BIST simulation on the final netlist | `make check-bist-netlist` | 015a355 layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found (runs/own_checks.rst) |
+| hand-off views | `make handoff` (build/handoff/) | 015a355 layout | `make check-views`: every port within 0.77 ps of flat, both modes at SS, TT and FF (runs/views.rst) |
+| integration notes | doc/integration.rst | ebd7b61 | measured on the 015a355 layout, as each figure there says |
+| sign-off record | runs/signoff_whole.rst, runs/signoff.csv | 015a355 | SIGNOFF PASS, 29 checks, nothing pending |
+
+## What is open
+
+Known weaknesses, none of them on the pending list:
 
 * The `peak` run's floor of 0.75 lies below the share of 1 that the return rate allows in that case.
   The specification derives both bounds, but the 9% that the landing stage's wait behind a full
@@ -97,11 +97,28 @@ Open or known, none of them on the pending list:
   inside the box (doc/integration.rst).
 * The macros have typical timing views and estimated power only, so every figure through them is an
   estimate.
-* The own power and IR checks and the hand-off views were also run on a clone of the same layout
-  (byte-identical DEF) before the whole run; the figures in doc/power_check.rst, doc/ir_check.rst
-  and runs/views.rst are from that clone.
+* The own power and IR checks and the hand-off views were first run on a clone of the same layout
+  (byte-identical DEF); the figures in doc/power_check.rst, doc/ir_check.rst and runs/views.rst are
+  from that clone, and `make signoff` at 015a355 gave the same figures.
 * The flow's own timing of the shift mode reads the AXI4-Lite input paths several ps more generously
   than sign-off (runs/hold_modes.rst), so their hold margin rests on the general 12 ps target.
+* Hold at FF is met by 9.5 ps in the block alone. The block was not timed flat inside a top here,
+  so the chip should time its instances flat, with both netlists and SPEF, before tape-out.
+
+## RTL freeze and outline
+
+The RTL was frozen at commit 31bd0c4, with the outline fixed at 1,014 rows. Two RTL changes followed,
+each with its reason: 46e20b3 clears the vertex-table wrappers' BIST mismatch flags in reset (the
+BIST simulation of the routed netlist read mbist_fail unknown), and 40bcb1d splits the gain lanes'
+products into nibbles (the routed design missed 714 ps by 69 ps on them, runs/route_freeze.rst). Any
+further RTL change needs a reason from a report, a review or a failing test.
+
+Those changes added about 2,300 cells, and the floorplan check then read the cells starting at 56.52%
+of the frozen outline, outside 56% +/- 0.5. The outline was therefore changed after freeze, at commit
+73be5af, to 1,015 rows: 365.418 x 274.05 um less a notch of 146.178 x 123.39 um, which starts the
+cells at 56.42%. Sign-off's placement report gives die_area_um2 = 100,143, the rectangle of the die
+with the notch counted, against the locked goal of at most 101,000 (whole run at commit 015a355);
+the L-shaped die itself is 82,106 um2 and its core 79,362 um2 (doc/plan.rst, floorplan).
 
 ## Use
 
@@ -118,7 +135,8 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make final       # clock tree, routing and GDS; make route-gate checks the result
     make signoff     # everything to GDS, the whole sign-off run with its record, then the
                      # project's own checks on the routed layout and their failing tests;
-                     # RELEASE=1 runs the sign-off with its release bars
+                     # RELEASE=1 runs the sign-off with its release bars and holds its
+                     # figures to runs/signoff.csv
     make signoff-checks  # only the project's own checks on the routed layout
     make handoff     # hand-off views of the routed layout in build/handoff/ (integration notes)
     make check-views # the views held to the layout: each port's slack in the Liberty view against flat

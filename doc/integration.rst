@@ -30,7 +30,10 @@ check-views`` holds them to the layout. ``MANIFEST`` there lists their SHA-256 s
    * - ``sra.v``, ``sra.pg.v``
      - the routed netlist, without and with the supply connections
    * - ``sra.spef``
-     - parasitics extracted by the layout flow from the routed wires, one extraction for all corners
+     - parasitics extracted by the layout flow from the routed wires, one extraction for all corners,
+       since the kit's extraction rules have one corner; sign-off read the same wire capacitance,
+       293.2 pF, at SS, TT and FF (release run, runs/release.rst). A chip that derates wires by
+       corner applies that itself
    * - ``sra_func.sdc``, ``sra_shift.sdc``
      - the block's constraints of each mode, with the port delays below, which take the mean clock
        arrival from the sign-off command's SDC helper

@@ -232,3 +232,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0 router markers
      - 56.42% starting utilization, 230,279 cells
      - commit 015a355
+   * - release (release.rst)
+     - whole sign-off run with the release bars, from a clean checkout, and the own checks
+     - +15.3 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF, shift)
+     - 0
+     - 0 router markers
+     - 56.42% starting utilization, 230,279 cells
+     - commit 05e246a, tagged v1.0

@@ -17,7 +17,9 @@ the north-east corner.
 Sign-off figures come from the whole sign-off run of `make signoff` at commit 015a355, from an empty
 build folder, which ended SIGNOFF PASS with nothing pending (runs/signoff_whole.rst,
 runs/signoff.csv). Figures of the project's own checks come from the same `make signoff` unless the
-last column names another run; the table of runs is [runs/runs.rst](runs/runs.rst).
+last column names another run; the table of runs is [runs/runs.rst](runs/runs.rst). The release run
+at commit 05e246a (tag `v1.0`) rebuilt the same layout and gave the same figures
+(runs/release.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,6 +62,13 @@ that commit only documents (the specification's paragraph on the IR load cases a
 records, the notch check and the release switch have changed. Synthesis and the layout flow read none
 of them, so the release run rebuilds the same layout.
 
+The release run was made at commit 05e246a, tagged `v1.0`: `make signoff RELEASE=1` from a clean
+checkout and an empty build folder ended with exit 0 in 3 h 22 min. The sign-off run gave SIGNOFF
+PASS with 30 checks under the release bars, its record check held all 20 figures of
+runs/signoff.csv (each within 0.0002%), and every own check passed and every test of them caught
+its fault (runs/release.rst). CI passed from a clean checkout of the same commit with an empty
+HOME in 27 min 30 s.
+
 Closed at the release: sign-off with nothing pending, all targets of the table, the deliverables
 below, and the hand-off views held to the layout. Open: the known weaknesses listed under "What is
 open", none of which is on the pending list.
@@ -72,14 +81,15 @@ open", none of which is on the pending list.
 | reference model | model/ | 6508b69 (peak case added) | its 37 tests in `make ci`, CI from a clean checkout of 6175c24 |
 | testbench | tb/, tests/cases/ | 6508b69 (peak case, random runs merged) | sign-off's bench at 015a355: twelve runs, coverage 100% / 99.3%, mutants 30 of 30 and 17 of 20 (runs/signoff_whole.rst) |
 | fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in `make signoff` at 015a355: cells start at 56.42%, die_area_um2 100,143 |
-| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | 015a355 | `make signoff` from an empty build folder, layout in 10 min 47 s (runs/signoff_whole.rst) |
-| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png | 015a355 layout | `make check-ir`, the `peak` case at 1.25 times: VDD 1.56%, VSS 1.37% (doc/ir_check.rst) |
-| power at zero, quarter and full load | doc/power_check.rst | 015a355 layout | `make check-power` from testbench activity: 3.2% and 31.5% of 103.9 mW, peak 130.5 mW (runs/own_checks.rst) |
-| scan simulation on the final netlist | `make check-scan-shift` | 015a355 layout | 32 chains of 1,596 to 1,597 flops, none differs (runs/own_checks.rst) |
-| memory BIST simulation on the final netlist | `make check-bist-netlist` | 015a355 layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found (runs/own_checks.rst) |
-| hand-off views | `make handoff` (build/handoff/) | 015a355 layout | `make check-views`: every port within 0.77 ps of flat, both modes at SS, TT and FF (runs/views.rst) |
-| integration notes | doc/integration.rst | ebd7b61 | measured on the 015a355 layout, as each figure there says |
+| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | 015a355 | `make signoff` from an empty build folder, layout in 10 min 47 s (runs/signoff_whole.rst); from a clean checkout of 05e246a in 10 min 58 s (runs/release.rst) |
+| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png | 015a355 layout | `make check-ir`, the `peak` case at 1.25 times: VDD 1.56%, VSS 1.37% (doc/ir_check.rst); the same maps, byte for byte, in the release run at 05e246a (runs/release.rst) |
+| power at zero, quarter and full load | doc/power_check.rst | 015a355 layout | `make check-power` from testbench activity: 3.2% and 31.5% of 103.9 mW, peak 130.5 mW (runs/own_checks.rst); the same in the release run at 05e246a (runs/release.rst) |
+| scan simulation on the final netlist | `make check-scan-shift` | 015a355 layout | 32 chains of 1,596 to 1,597 flops, none differs (runs/own_checks.rst); the same in the release run at 05e246a (runs/release.rst) |
+| memory BIST simulation on the final netlist | `make check-bist-netlist` | 015a355 layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found (runs/own_checks.rst); the same in the release run at 05e246a (runs/release.rst) |
+| hand-off views | `make handoff` (build/handoff/) | 015a355 layout | `make check-views`: every port within 0.77 ps of flat, both modes at SS, TT and FF (runs/views.rst); the views agree in the release run at 05e246a (runs/release.rst) |
+| integration notes | doc/integration.rst | ebd7b61, with the line on the SPEF's single corner added after the release run | measured on the 015a355 layout, as each figure there says |
 | sign-off record | runs/signoff_whole.rst, runs/signoff.csv | 015a355 | SIGNOFF PASS, 29 checks, nothing pending |
+| release sign-off | runs/release.rst | 05e246a (`v1.0`) | `make signoff RELEASE=1` from a clean checkout: SIGNOFF PASS, 30 checks, figures as recorded; own checks and their tests passed |
 
 ## What is open
 
@@ -95,6 +105,10 @@ Known weaknesses, none of them on the pending list:
   the layout flow's view writer makes them, so the chip must derate each instance by 5% to time it as
   sign-off did, and the LEF's size is the L's bounding box, with the notch free of obstructions but
   inside the box (doc/integration.rst).
+* The hand-off has one SPEF for the three corners, not one per corner: the layout flow extracts
+  with the kit's single set of wire resistance and capacitance, and sign-off read the same wire
+  capacitance, 293.2 pF, at SS, TT and FF (release run). A chip that derates wires by corner must
+  do so itself.
 * The macros have typical timing views and estimated power only, so every figure through them is an
   estimate.
 * The own power and IR checks and the hand-off views were first run on a clone of the same layout
@@ -145,10 +159,11 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
 committed files. `make ci` took 25 minutes on 4 threads from clean checkouts of commits ebd7b61 and 6175c24,
-with an empty HOME. `make signoff` runs outside CI and alone: at commit 015a355 it took 10 min 47 s
+and 27 min 30 s from a clean checkout of 05e246a, with an empty HOME. `make signoff` runs outside CI and alone: at commit 015a355 it took 10 min 47 s
 to rebuild the layout from an empty build folder, 2 h 42 min for the sign-off run on 12 cores
 (`SIGNOFF_CORES`), and about 35 minutes for the own checks and their tests; an earlier whole run
-peaked at 39.6 GB of memory.
+peaked at 39.6 GB of memory. With `RELEASE=1` at commit 05e246a the three parts took 10 min 58 s,
+2 h 44 min 55 s and 26 min 30 s (runs/release.rst).
 
 ## Layout of the repository
 

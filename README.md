@@ -159,7 +159,7 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
 committed files. `make ci` took 25 minutes on 4 threads from clean checkouts of commits ebd7b61 and 6175c24,
-and 27 min 30 s from a clean checkout of 05e246a, with an empty HOME. `make signoff` runs outside CI and alone: at commit 015a355 it took 10 min 47 s
+and 27 min 30 s and 22 min 3 s from clean checkouts of 05e246a and 40e5a24, with an empty HOME. `make signoff` runs outside CI and alone: at commit 015a355 it took 10 min 47 s
 to rebuild the layout from an empty build folder, 2 h 42 min for the sign-off run on 12 cores
 (`SIGNOFF_CORES`), and about 35 minutes for the own checks and their tests; an earlier whole run
 peaked at 39.6 GB of memory. With `RELEASE=1` at commit 05e246a the three parts took 10 min 58 s,

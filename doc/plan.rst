@@ -449,16 +449,23 @@ Gain stage and results
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The candidate queue takes the reduced lanes of fresh and drain chunks, in lane order, and one marker
-entry for each end-of-batch chunk, last piece and drain end. It releases up to eight entries a cycle in
-order. A group stops before an entry whose slot differs from an earlier slot of the group in the same
-bank, so every bank is read once per group.
+entry for each last piece and drain end. An end-of-batch chunk marks the batch's last fresh entry as
+the end of its batch while that entry still waits behind the eight entries that the queue can release
+next, so the end takes no lane. Otherwise, as for a batch without fresh entries, it is written as a
+marker entry. The queue releases up to eight entries a cycle in order. A group stops after a marker or
+the end of a batch, and before an entry whose slot differs from an earlier slot of the group in the
+same bank, so every bank is read once per group.
 
 Each gain lane reads the vertex entry {k, C, T'} for its candidate's slot from the buffer of its
 parity, and computes p(c) and the stay penalty. ``vertex_best`` keeps the best candidate and w(C) of the
 vertex in progress, and separately those of the spilled vertex being drained. It emits stay results for
 the slots between vertices that have records, skips the slot of each spilled vertex at its last-piece
-marker, and fills the batch up to N - 1 at the end-of-batch marker. The spilled vertex's result leaves
-at its drain-end marker.
+marker, and fills the batch up to N - 1 at the end of the batch. The spilled vertex's result leaves
+at its drain-end marker. When the batch's buffer holds all N descriptors and no slot lies beyond the
+results of the group that carries the end, the batch closes with that group. Otherwise the end waits
+and fills the remaining slots in the cycles after. In both cases the next group starts at slot 0 in
+the next cycle, and a group after a last piece starts past the spilled slot in the next cycle, so at
+eight candidates a cycle a batch end costs the gain stage no cycle.
 
 Every result goes through the result FIFO of the packer, which sends up to four a beat and never
 waits for ``res_tready`` to send a beat that it has.

@@ -203,6 +203,20 @@ def case_throughput():
     return case
 
 
+def case_line(name, seed, vertices, batches, degrees):
+    # every record names a community of its own, so the gain lanes get eight candidates a cycle
+    case = Case(name, seed, f"{batches} batches of {vertices} vertices of degrees {' and '.join(map(str, degrees))} "
+                "in turn, every record towards a community of its own")
+    for _ in range(batches):
+        batch = case.batch(vertices)
+        for slot in range(vertices):
+            neighbours = [(case.fresh_community(), case.weight()) for _ in range(degrees[slot % len(degrees)])]
+            for community, _ in neighbours:
+                case.total(community)
+            batch.set(slot, case.descriptor(case.fresh_community(), neighbours), neighbours)
+    return case
+
+
 def fill(case, batch, skip=(), empty=0.1, spill=0.0, top=16):
     rng = case.rng
     for slot in range(len(batch)):
@@ -608,6 +622,8 @@ def case_random(name, seed, home_saturates, strays):
 CASE_BUILDERS = {
     "workload": case_workload,
     "throughput": case_throughput,
+    "line_64": lambda: case_line("line_64", 14, 64, 24, (9, 8)),
+    "line_1024": lambda: case_line("line_1024", 15, 1024, 4, (8,)),
     "peak": case_peak,
     "spill_few": case_spill_few,
     "spill_capacity": case_spill_capacity,

@@ -13,6 +13,7 @@ module candidate_queue #(
   input  logic                stall,
   output logic [7:0]          group_valid,
   output logic [8*78-1:0]     group_entry,
+  output logic                group_batch_end,
   output logic [7:0]          read_enable,
   output logic [7:0]          read_parity,
   output logic [8*7-1:0]      read_address,
@@ -102,6 +103,10 @@ module candidate_queue #(
   assign mark = red_side[19];
   assign take = red_valid & ~hold & (mark ? kind != 2'd2 : kind == 2'd0 | kind == 2'd3);
 
+  // an end of batch rides on the batch's last entry while that entry waits behind the window, so that
+  // it takes no lane of its own; otherwise it is written as a marker
+  logic absorb;
+
   // a marker keeps parity, slot and overflow, and its type sits in the two low bits
   logic [ENTRY_BITS-1:0] marker_entry;
 
@@ -159,7 +164,7 @@ module candidate_queue #(
 
   for (genvar entry = 0; entry < LANES; entry++) begin : thermometer
     if (entry == 0) begin : first
-      assign written_above[entry] = take & (mark | present_above[0]);
+      assign written_above[entry] = take & (mark ? ~absorb : present_above[0]);
     end else begin : rest
       assign written_above[entry] = take & ~mark & present_above[entry];
     end
@@ -294,11 +299,43 @@ module candidate_queue #(
     end
   end
 
+  // the entry written last waits behind the window while more than eight entries are held; the
+  // held count is formed from registers alone, because absorb steers the tail
+  logic [BANKS-1:0]           end_flag_set;
+  logic [BANKS-1:0][ROWS-1:0] entry_end;
+  logic [BANKS-1:0]           last_bank;
+  logic [ROWS-1:0]            last_row;
+  logic                       last_fresh;
+  logic                       last_parity;
+  logic [COUNT_BITS-1:0]      held;
+  logic [BANKS-1:0]           released_before;
+  logic [RANK_BITS-1:0]       written_before;
+  logic [COUNT_BITS-1:0]      count;
+  logic                       last_open;
+
+  assign last_bank = {tail_bank[0], tail_bank[BANKS-1:1]};
+
+  always_comb begin
+    last_row = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (last_bank[bank])
+        last_row = {write_row[bank][0], write_row[bank][ROWS-1:1]};
+  end
+
+  assign held = count + COUNT_BITS'(written_before) - COUNT_BITS'($countones(released_before));
+  assign last_open = held > COUNT_BITS'(BANKS);
+  assign absorb = mark & kind == 2'd0 & last_open & last_fresh & last_parity == red_side[17];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : end_flags
+    assign end_flag_set[bank] = take & absorb & last_bank[bank];
+  end
+
   // window of the next eight entries, one a bank, in bank order
   logic [BANKS-1:0]                 head_bank;
   logic [BANKS-1:0][ROWS-1:0]       read_row;
   logic [BANKS-1:0][ENTRY_BITS-1:0] head_entry;
   logic [BANKS-1:0]                 head_valid;
+  logic [BANKS-1:0]                 head_end;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : heads
     always_comb begin
@@ -308,6 +345,7 @@ module candidate_queue #(
     end
 
     assign head_valid[bank] = |(read_row[bank] & entry_valid[bank]);
+    assign head_end[bank] = |(read_row[bank] & entry_end[bank]);
   end
 
   // earlier[b][a]: bank a comes before bank b in the window, which holds when the head lies in (b, a]
@@ -324,7 +362,7 @@ module candidate_queue #(
   end
 
   // a group stops before a second slot in one table bank, a change between fresh and drain
-  // entries, and after a marker
+  // entries, and after a marker or the end of a batch
   logic [BANKS-1:0] cut;
   logic [BANKS-1:0] stop;
   logic [BANKS-1:0] released;
@@ -345,7 +383,8 @@ module candidate_queue #(
     end
 
     assign cut[later] = |(clash & earlier[later])
-                      | (~head_bank[later] & (head_entry[later][DRAIN] != head_entry[PREVIOUS][DRAIN] | head_entry[PREVIOUS][MARKER]));
+                      | (~head_bank[later] & (head_entry[later][DRAIN] != head_entry[PREVIOUS][DRAIN] | head_entry[PREVIOUS][MARKER]
+                                              | head_end[PREVIOUS]));
   end
 
   assign stop = cut | ~head_valid;
@@ -362,9 +401,6 @@ module candidate_queue #(
   logic                  any_released;
   logic                  all_released;
   logic [BANKS-1:0]      next_head;
-  logic [BANKS-1:0]      released_before;
-  logic [RANK_BITS-1:0]  written_before;
-  logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
 
   assign any_released = |released;
@@ -413,6 +449,9 @@ module candidate_queue #(
       write_row <= {BANKS{ROWS'(1)}};
       read_row <= {BANKS{ROWS'(1)}};
       entry_valid <= '0;
+      entry_end <= '0;
+      last_fresh <= 1'b0;
+      last_parity <= 1'b0;
       released_before <= '0;
       written_before <= '0;
       count <= '0;
@@ -424,6 +463,11 @@ module candidate_queue #(
         write_row[bank] <= next_write_row[bank];
         read_row[bank] <= released[bank] ? rotate_one(read_row[bank]) : read_row[bank];
         entry_valid[bank] <= (entry_valid[bank] | entry_written[bank]) & ~({ROWS{released[bank]}} & read_row[bank]);
+        entry_end[bank] <= (entry_end[bank] & ~entry_written[bank]) | ({ROWS{end_flag_set[bank]}} & last_row);
+      end
+      if (written_above[0]) begin
+        last_fresh <= ~mark & kind == 2'd0;
+        last_parity <= red_side[17];
       end
       released_before <= released;
       written_before <= written;
@@ -450,6 +494,7 @@ module candidate_queue #(
   always_ff @(posedge group_clock) begin
     group_bank_valid <= released & ~{BANKS{reset}};
     group_head <= head_bank;
+    group_batch_end <= |(released & head_end) & ~reset;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : group_banks

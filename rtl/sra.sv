@@ -181,6 +181,7 @@ module sra (
   logic                   queue_full;
   logic [GAIN_LANES-1:0]  group_valid;
   logic [GAIN_LANES*78-1:0] group_entry;
+  logic                   group_batch_end;
   logic [7:0]             read_enable;
   logic [7:0]             read_parity;
   logic [55:0]            read_address;
@@ -191,6 +192,7 @@ module sra (
   logic                   gain_stall;
   logic [GAIN_LANES-1:0]  lane_valid;
   logic [GAIN_LANES-1:0]  lane_marker;
+  logic [3:0]             batch_end_stages;
   logic [GAIN_LANES-1:0]  lane_drain;
   logic [GAIN_LANES-1:0]  lane_vertex_last;
   logic [GAIN_LANES-1:0]  lane_parity;
@@ -512,6 +514,7 @@ module sra (
     .stall          (gain_stall),
     .group_valid    (group_valid),
     .group_entry    (group_entry),
+    .group_batch_end(group_batch_end),
     .read_enable    (read_enable),
     .read_parity    (read_parity),
     .read_address   (read_address),
@@ -541,12 +544,26 @@ module sra (
     );
   end
 
+  // the end of batch carried by a group's last entry keeps pace with the gain lanes' four stages
+  logic batch_end_clock;
+
+  clock_gate u_batch_end_gate (
+    .clk      (gain_clk),
+    .enable   (~gain_stall | core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(batch_end_clock)
+  );
+
+  always_ff @(posedge batch_end_clock)
+    batch_end_stages <= core_reset ? 4'd0 : {batch_end_stages[2:0], group_batch_end & (|group_valid)};
+
   vertex_best u_vertex_best (
     .clk              (gain_clk),
     .reset            (core_reset),
     .scan_en          (scan_en),
     .lane_valid       (lane_valid),
     .lane_marker      (lane_marker),
+    .batch_end        (batch_end_stages[3]),
     .lane_drain       (lane_drain),
     .lane_vertex_last (lane_vertex_last),
     .first_parity     (lane_parity[0]),

@@ -4,6 +4,7 @@ module vertex_best (
   input  logic         scan_en,
   input  logic [7:0]   lane_valid,
   input  logic [7:0]   lane_marker,
+  input  logic         batch_end,
   input  logic [7:0]   lane_drain,
   input  logic [7:0]   lane_vertex_last,
   input  logic         first_parity,
@@ -113,7 +114,7 @@ module vertex_best (
   assign group_info = {lane_drain[0],
                        first_parity,
                        |(marker_lane & ~lane_drain & lane_vertex_last),
-                       |(marker_lane & ~lane_drain & ~lane_vertex_last),
+                       |(marker_lane & ~lane_drain & ~lane_vertex_last) | batch_end,
                        |(marker_lane & lane_drain),
                        |(marker_lane & lane_drain & overflow_bits)};
 
@@ -464,11 +465,12 @@ module vertex_best (
 
   // an end of batch waits, without holding the groups behind it, until the buffer holds
   // the whole batch, and drain groups pass it meanwhile; the wait and the fit of the group
-  // are registered a cycle ahead, so that the stall leaves early.
+  // are registered a cycle ahead, so that the stall leaves early. An end whose buffer is ready
+  // and whose slots are all taken by its own group closes with that group.
   logic end_ready;
-  logic group_known;
   logic group_fits;
   logic group_empty;
+  logic group_closes;
 
   // in-order run of this cycle: the pending end of batch first, else a fresh group
   logic [2:0]  group_remaining;
@@ -482,6 +484,9 @@ module vertex_best (
   logic        run_fits;
   logic [2:0]  run_count;
   logic        end_done;
+  logic        end_closed;
+  logic        end_through;
+  logic        piece_done;
   logic        fresh_done;
   logic        drain_done;
   logic        spill_emit;
@@ -491,7 +496,7 @@ module vertex_best (
   assign end_remaining = end_count > next_slot ? end_count - next_slot : 11'd0;
   assign end_fits = end_remaining <= 11'd4;
 
-  assign fresh_run = group_valid & ~group_drain & ~end_pending & group_known;
+  assign fresh_run = group_valid & ~group_drain & ~end_pending;
   assign run = end_ready | fresh_run;
   assign run_parity = end_ready ? end_parity : group_parity;
   assign run_remaining = end_ready ? end_remaining[2:0] : group_remaining;
@@ -499,6 +504,9 @@ module vertex_best (
   assign run_count = ~result_ready ? 3'd0 : run_fits ? run_remaining : 3'd4;
   assign end_done = end_ready & end_fits & (result_ready | end_remaining == 11'd0);
   assign fresh_done = fresh_run & group_fits & (result_ready | group_empty);
+  assign end_closed = fresh_done & group_end & group_closes;
+  assign end_through = end_done | end_closed;
+  assign piece_done = fresh_done & group_piece;
   assign drain_done = group_valid & group_drain & ~end_ready & (~group_spill | result_ready);
   assign spill_emit = drain_done & group_spill;
 
@@ -548,8 +556,8 @@ module vertex_best (
 
   assign in_order_emit = emit_valid & ~{3'b000, spill_emit};
   assign last_slot_passed = table_complete[run_parity]
-                          & (|(in_order_emit & emit_final_slot) | end_done
-                             | (fresh_done & group_piece & {1'b0, group_marker_slot} + 11'd1 == run_count_of));
+                          & (|(in_order_emit & emit_final_slot) | end_through
+                             | (piece_done & {1'b0, group_marker_slot} + 11'd1 == run_count_of));
 
   // a batch is freed once its end is through, its spilled vertex has ended and its last result has left
   logic [1:0] free_ready;
@@ -569,35 +577,55 @@ module vertex_best (
   logic [1:0]  sent_next;
   logic [1:0]  done_next;
 
-  assign slot_next = end_done ? 11'd0 : fresh_done & group_piece ? {1'b0, group_marker_slot} + 11'd1
+  assign slot_next = end_through ? 11'd0 : piece_done ? {1'b0, group_marker_slot} + 11'd1
                    : run ? next_slot + 11'(run_count) : next_slot;
-  assign pending_next = ~end_done & (end_pending | (fresh_done & group_end));
+  assign pending_next = ~end_done & (end_pending | (fresh_done & group_end & ~group_closes));
   assign parity_next = fresh_done & group_end ? group_parity : end_parity;
 
   for (genvar parity = 0; parity < 2; parity++) begin : flags
-    assign closing_next[parity] = ~freed[parity] & (closing[parity] | (end_done & end_parity == 1'(parity)));
+    assign closing_next[parity] = ~freed[parity] & (closing[parity] | (end_done & end_parity == 1'(parity))
+                                                    | (end_closed & group_parity == 1'(parity)));
     assign sent_next[parity] = ~freed[parity] & (sent[parity] | (batch_sent & batch_sent_parity == 1'(parity)));
     assign done_next[parity] = ~freed[parity] & (in_order_done[parity] | (run & run_parity == 1'(parity) & last_slot_passed));
   end
 
-  // fit of next cycle's group, and whether its end of batch may run; the fit follows
-  // the fresh run alone; after an end of batch or a last piece the next slot jumps, and
-  // the group waits a cycle for its fit instead; the table status is a cycle old here,
-  // so a buffer freed now or a cycle ago does not count.
+  // fit of next cycle's group, and whether its end of batch may run; after an end of batch
+  // or a last piece the next slot jumps to zero or past the piece, and the fit from that
+  // slot is formed beside the others; the table status is a cycle old here, so a buffer
+  // freed now or a cycle ago does not count.
   logic [10:0] limit_next;
   logic [2:0]  fresh_count;
   logic [10:0] start_next;
   logic [10:0] remaining_next;
-  logic        known_next;
+  logic [10:0] piece_start;
+  logic [10:0] piece_remaining;
+  logic        fits_next;
+  logic        empty_next;
   logic        ready_next;
 
   assign limit_next = advance ? merge_limit : group_limit;
   assign fresh_count = ~result_ready ? 3'd0 : group_fits ? group_remaining : 3'd4;
   assign start_next = fresh_run ? next_slot + 11'(fresh_count) : next_slot;
   assign remaining_next = limit_next > start_next ? limit_next - start_next : 11'd0;
-  assign known_next = ~end_done & ~(fresh_done & group_piece);
+  assign piece_start = {1'b0, group_marker_slot} + 11'd1;
+  assign piece_remaining = limit_next > piece_start ? limit_next - piece_start : 11'd0;
+  assign fits_next = end_through ? limit_next <= 11'd4 : piece_done ? piece_remaining <= 11'd4 : remaining_next <= 11'd4;
+  assign empty_next = end_through ? limit_next == 11'd0 : piece_done ? piece_remaining == 11'd0 : remaining_next == 11'd0;
   assign ready_next = pending_next & table_busy[parity_next] & table_complete[parity_next] & ~closing_next[parity_next]
                     & ~freed[parity_next] & ~(batch_done & batch_done_parity == parity_next);
+
+  // the end carried by next cycle's group closes with it when its buffer is ready and no slot
+  // of the batch lies beyond that group's results
+  logic        parity_ahead;
+  logic [10:0] count_ahead;
+  logic        closes_next;
+
+  assign parity_ahead = advance ? merge_info[4] : group_parity;
+  assign count_ahead = count_of(table_count, parity_ahead);
+  assign closes_next = table_busy[parity_ahead] & table_complete[parity_ahead] & ~closing_next[parity_ahead]
+                     & ~freed[parity_ahead] & ~(batch_done & batch_done_parity == parity_ahead)
+                     & (count_ahead <= limit_next | (end_through ? count_ahead == 11'd0
+                                                     : piece_done ? count_ahead <= piece_start : count_ahead <= start_next));
 
   logic state_clock;
   logic state_active;
@@ -617,9 +645,9 @@ module vertex_best (
       end_pending <= 1'b0;
       end_parity <= 1'b0;
       end_ready <= 1'b0;
-      group_known <= 1'b1;
       group_fits <= 1'b0;
       group_empty <= 1'b0;
+      group_closes <= 1'b0;
       spill_open <= 1'b0;
       spill_parity <= 1'b0;
       closing <= '0;
@@ -632,16 +660,16 @@ module vertex_best (
       end_pending <= pending_next;
       end_parity <= parity_next;
       end_ready <= ready_next;
-      group_known <= known_next;
-      group_fits <= remaining_next <= 11'd4;
-      group_empty <= remaining_next == 11'd0;
+      group_fits <= fits_next;
+      group_empty <= empty_next;
+      group_closes <= closes_next;
 
-      if (fresh_done & group_piece)
+      if (piece_done)
         spill_open <= 1'b1;
       else if (spill_emit)
         spill_open <= 1'b0;
 
-      if (fresh_done & group_piece)
+      if (piece_done)
         spill_parity <= group_parity;
 
       closing <= closing_next;

@@ -135,6 +135,7 @@ module sra_tb;
 
   // stimulus settings
   bit   gate_records = 1'b1;
+  int   rec_hold_desc = 0;
   int   rec_gap_percent = 0, desc_gap_percent = 0, pause_longest = 1;
   int   ready_mode = 0;              // 0 always, 1 random, 2 late
   int   ready_percent = 100;
@@ -168,6 +169,13 @@ module sra_tb;
   int   rec_sent = 0, desc_sent = 0;
   int   rec_inject_taken = 0, desc_inject_taken = 0;
   longint rec_beats_counted = 0, rec_valid_cycles = 0;
+  int   line_from = -1, line_first_refused = 0;
+  longint rec_last_at [256];
+  longint rec_first_offered [256];
+  int   rec_first_serial = -1;
+  int   batch_records [256];
+  longint last_result_min = -1, last_result_max = -1;
+  longint line_cycles = 0, line_taken = 0, line_refused = 0;
   int   res_age = 0;
   int   res_beats = 0;
 
@@ -271,6 +279,14 @@ module sra_tb;
     return 1'b0;
   endfunction
 
+  // cycles from a batch's last record beat to its last result
+  function automatic void note_last_result(int b);
+    longint wait_cycles;
+    wait_cycles = cycle - rec_last_at[b];
+    if (last_result_min < 0 || wait_cycles < last_result_min) last_result_min = wait_cycles;
+    if (wait_cycles > last_result_max) last_result_max = wait_cycles;
+  endfunction
+
   task automatic take_result_beat();
     int lanes;
     bit ends;
@@ -283,6 +299,7 @@ module sra_tb;
     ends = 1'b0;
     for (int lane = 0; lane < lanes && !failed; lane++) ends = take_result(res_tdata[lane * 64 +: 64], lane, lanes - 1);
     if (failed) return;
+    if (res_tlast && ends) note_last_result(int'(res_tdata[(lanes - 1) * 64 + 56 +: 8]));
     if (res_tlast && !ends) begin
       fail($sformatf("res_tlast on a beat whose last lane does not complete a batch: %s", result_text(res_tdata[(lanes - 1) * 64 +: 64])));
       return;
@@ -322,6 +339,18 @@ module sra_tb;
 
     // record stream
     if (rec_tvalid) rec_valid_cycles++;
+    if (rec_tvalid && rec_offer_case && rec_sent != rec_first_serial && (rec_sent == 0 || rec_mem[rec_sent - 1][576])) begin
+      rec_first_serial = rec_sent;
+      rec_first_offered[rec_mem[rec_sent][587:580]] = cycle;
+    end
+    if (rec_tvalid && rec_offer_case && line_from >= 0 && rec_sent >= line_from) begin
+      line_cycles++;
+      if (rec_tready) line_taken++;
+      else begin
+        if (line_refused == 0) line_first_refused = rec_sent;
+        line_refused++;
+      end
+    end
     if (rec_tvalid && rec_tready) begin
       if (inputs_closed && !mbist_done) fail("a record beat was accepted between a BIST request on an idle block and mbist_done");
       if (core_reset_check) fail("a record beat was accepted while the core was in reset");
@@ -330,6 +359,8 @@ module sra_tb;
       last_progress = cycle;
       if (rec_offer_case) begin
         count_rec_beat(rec_mem[rec_sent]);
+        for (int i = 0; i < 8; i++) if (rec_mem[rec_sent][512 + 8 * i]) batch_records[rec_mem[rec_sent][587:580]]++;
+        if (rec_mem[rec_sent][576]) rec_last_at[rec_mem[rec_sent][587:580]] = cycle;
         rec_sent++;
       end else begin
         count_rec_beat(rec_inject_beat);
@@ -475,7 +506,7 @@ module sra_tb;
           {rec_tuser, rec_tlast, rec_tkeep, rec_tdata} = {rec_inject_beat[587:580], rec_inject_beat[576], rec_inject_beat[575:0]};
           rec_tvalid = 1'b1;
           rec_offer_case = 1'b0;
-        end else if (rec_sent < rec_limit && (!gate_records || desc_sent >= rec_need_desc[rec_sent])
+        end else if (rec_sent < rec_limit && (!gate_records || desc_sent >= rec_need_desc[rec_sent]) && desc_sent >= rec_hold_desc
                      && paced(rec_pause, rec_gap_percent) && pieces_apart()) begin
           {rec_tuser, rec_tlast, rec_tkeep, rec_tdata} = {rec_mem[rec_sent][587:580], rec_mem[rec_sent][576], rec_mem[rec_sent][575:0]};
           rec_tvalid = 1'b1;
@@ -535,6 +566,9 @@ module sra_tb;
     for (int i = 0; i < KEYS; i++) expect_index[i] = -1;
     for (int i = 0; i < 256; i++) begin
       in_order_count[i] = 0;
+      rec_last_at[i] = 0;
+      rec_first_offered[i] = 0;
+      batch_records[i] = 0;
       in_order_next[i] = 0;
       left_in_batch[i] = 0;
       batch_listed[i] = 1'b0;
@@ -972,6 +1006,7 @@ module sra_tb;
   endtask
 
   real records_per_cycle = 0.0;
+  string line_cases [2] = '{"line_64", "line_1024"};
 
   function automatic real measured_rate();
     return rec_valid_cycles == 0 ? 0.0 : 8.0 * real'(rec_beats_counted) / real'(rec_valid_cycles);
@@ -1021,6 +1056,86 @@ module sra_tb;
     if (bounded && records_per_cycle < 7.99)
       fail($sformatf("%.4f records per cycle at line rate, at least 7.99 needed (%0d record beats in %0d cycles with rec_tvalid high)",
                      records_per_cycle, rec_beats_counted, rec_valid_cycles));
+  endtask
+
+  // from the third batch on, every record beat offered must be taken in the cycle it is offered
+  task automatic line_rate_figures(input string name);
+    real rate;
+    rate = line_cycles == 0 ? 0.0 : 8.0 * real'(line_taken) / real'(line_cycles);
+    $display("FIGURE %s %.4f", name, rate);
+    if (line_cycles == 0)
+      fail($sformatf("%s: no record beat was offered from the third batch on", name));
+    else if (line_refused != 0)
+      fail($sformatf("%s: %0d of %0d cycles with rec_tvalid high from the third batch on refused the beat, first at beat %0d (%.4f records per cycle)",
+                     name, line_refused, line_cycles, line_first_refused, rate));
+  endtask
+
+  // a further case after a reset of both domains; ahead sends the descriptors of the first two batches
+  // before any record, otherwise both streams start together
+  task automatic line_run(input string folder, input bit ahead);
+    rec_limit = 0;
+    desc_limit = 0;
+    ticks(4);
+    case_dir = {cases_root, "/", folder};
+    load_case(1);
+    if (failed) return;
+    if (batch_count < 3) begin
+      fail($sformatf("%s: line-rate runs need three batches or more, the case has %0d", folder, batch_count));
+      return;
+    end
+    rec_sent = 0;
+    desc_sent = 0;
+    rec_taken = 0;
+    desc_taken = 0;
+    rec_offer_serial = -1;
+    desc_offer_serial = -1;
+    rec_beats_counted = 0;
+    rec_valid_cycles = 0;
+    results_total = 0;
+    res_beats = 0;
+    line_cycles = 0;
+    line_taken = 0;
+    line_refused = 0;
+    cycle_limit += 64 * longint'(rec_total + desc_total + expect_total);
+    apply_reset();
+    gate_records = 1'b0;
+    rec_hold_desc = ahead ? desc_end[1] : 0;
+    line_from = rec_start[2];
+    stream_run();
+    finish_run(1'b1);
+    line_from = -1;
+    rec_hold_desc = 0;
+    if (!failed) line_rate_figures({folder, ahead ? string'("_ahead") : string'("_together"), "_records_per_cycle"});
+  endtask
+
+  task automatic throughput_run();
+    line_from = batch_count > 2 ? rec_start[2] : 0;
+    stream_run();
+    finish_run(1'b1);
+    line_from = -1;
+    if (failed) return;
+    line_rate_figures("throughput_records_per_cycle");
+    foreach (line_cases[i]) begin
+      if (!failed) line_run(line_cases[i], 1'b1);
+      if (!failed) line_run(line_cases[i], 1'b0);
+    end
+    if (failed) return;
+    $display("FIGURE last_result_cycles_min %0d", last_result_min);
+    $display("FIGURE last_result_cycles_max %0d", last_result_max);
+  endtask
+
+  // records of each batch after the first over the cycles from its first offered beat to its last taken one
+  task automatic batch_rate_figures(input string name);
+    real rate, lowest, highest;
+    lowest = 9.0;
+    highest = 0.0;
+    for (int b = 1; b < batch_count; b++) begin
+      rate = real'(batch_records[batch_number[b]]) / real'(rec_last_at[batch_number[b]] - rec_first_offered[batch_number[b]] + 1);
+      if (rate < lowest) lowest = rate;
+      if (rate > highest) highest = rate;
+    end
+    $display("FIGURE %s_min %.3f", name, lowest);
+    $display("FIGURE %s_max %.3f", name, highest);
   endtask
 
   task automatic workload_run();
@@ -1118,6 +1233,7 @@ module sra_tb;
     finish_run(1'b1);
     if (failed) return;
     throughput_figures("peak_records_per_cycle", 1'b0);
+    batch_rate_figures("peak_batch_records_per_cycle");
     $display("peak windows: %0d of %0d cycles, %0d free chunk cycles, %0d spill chunks", spill_count,
              PEAK_CLOSE - PEAK_OPEN, free_total, spill_total);
     if (free_total == 0) begin
@@ -1676,11 +1792,8 @@ module sra_tb;
 
     if (!failed) begin
       if (test_name == "workload") workload_run();
-      else if (test_name == "throughput") begin
-        stream_run();
-        finish_run(1'b1);
-        if (!failed) throughput_figures("throughput_records_per_cycle", 1'b1);
-      end else if (test_name == "spill_distinct") begin
+      else if (test_name == "throughput") throughput_run();
+      else if (test_name == "spill_distinct") begin
         stream_run();
         finish_run(1'b1);
         if (!failed) throughput_figures("spill_distinct_records_per_cycle", 1'b0);

@@ -153,10 +153,10 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``csr_rst_n`` the register domain. Both are synchronous and active
-low, and registered at the pin. Each takes three cycles of its own clock to take effect and must be
-held low at least that long, three cycles of ``clk`` for ``rst_n`` and three of ``csr_clk`` (six of
-``clk``) for ``csr_rst_n``. ``csr_clk_en`` must alternate during both, because ``csr_rst_n`` is
-sampled on ``csr_clk``.
+low, and registered at the pin. Each must be held low for at least three cycles of its own clock,
+three of ``clk`` for ``rst_n`` and three of ``csr_clk`` (six of ``clk``) for ``csr_rst_n``.
+``csr_clk_en`` must alternate during both, because ``csr_rst_n`` is sampled on ``csr_clk``. Edges
+below are counted from the edge of the domain's clock that samples the pin, which is edge 0.
 
 .. list-table::
    :header-rows: 1
@@ -165,18 +165,25 @@ sampled on ``csr_clk``.
      - While low
      - After it
    * - ``rst_n``
-     - ``rec_tready``, ``desc_tready``, ``res_tvalid``, ``mbist_done`` and ``mbist_fail`` are low. The
-       pipeline, tables, counters, ``STATUS`` sticky bits and ``BIST_RESULT`` are cleared. The
-       register domain keeps its configuration and keeps answering. ``STATUS.CORE_RESET`` reads 1,
-       the counters read zero, and a write that sets ``COUNT_CLEAR`` or ``BIST_START`` answers
-       SLVERR.
-     - The stream inputs may accept from the fourth rising edge of ``clk`` after ``rst_n`` is sampled
-       high. Both expected batch numbers are ``RESTART_BATCH``.
+     - No record or descriptor transfer takes place from edge 3 after ``rst_n`` is sampled low, and
+       no result transfer from edge 4. ``rec_tready``, ``desc_tready``, ``res_tvalid``,
+       ``mbist_done`` and ``mbist_fail`` are low. The pipeline, tables, counters, ``STATUS`` sticky
+       bits and ``BIST_RESULT`` are cleared. The register domain keeps its configuration and keeps
+       answering. ``STATUS.CORE_RESET`` reads 1, the counters read zero, and a write that sets
+       ``COUNT_CLEAR`` or ``BIST_START`` answers SLVERR.
+     - All three streams may transfer from edge 3 after ``rst_n`` is sampled high, and such a
+       transfer is processed normally. Both expected batch numbers are ``RESTART_BATCH``. The sample
+       of ``mbist_start`` at edge 3 only sets the edge detector, so a pin held high through the reset
+       starts no run. A rise seen at edge 4 or later requests a run.
    * - ``csr_rst_n``
-     - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq``
-       are low, and ``IRQ_ENABLE`` and ``RESTART_BATCH`` return to zero. The core keeps streaming.
-     - The AXI4-Lite slave may accept from the fourth rising edge of ``csr_clk`` after ``csr_rst_n``
-       is sampled high.
+     - No AXI4-Lite request or response transfers from edge 3 of ``csr_clk`` after ``csr_rst_n`` is
+       sampled low. ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid``
+       and ``csr_irq`` are low, and ``IRQ_ENABLE`` and ``RESTART_BATCH`` return to zero. A write acts
+       at the edge after its address and data are both taken, and not at all if the register reset
+       is in effect by then. Outstanding requests are dropped without a response. The core keeps
+       streaming.
+     - AXI4-Lite transfers may resume from edge 3 of ``csr_clk`` after ``csr_rst_n`` is sampled
+       high.
 
 Either reset may be applied alone, and at power-up they may rise in either order. The core loads
 both expected batch numbers from ``RESTART_BATCH`` in every cycle of its reset, so the value that
@@ -190,7 +197,7 @@ number that neither stream had begun, before the reset or while it lasts, and se
 descriptors and records from that batch on once the reset has ended. Beats of other batches are
 accepted, discarded and counted, so the gather engine may finish the batch that it was sending. The
 register domain may be reset alone while traffic flows, after which the host writes ``IRQ_ENABLE``
-and ``RESTART_BATCH`` again. ``mbist_start`` held high through a core reset starts no run.
+and ``RESTART_BATCH`` again.
 
 Memory BIST
 -----------
@@ -198,12 +205,16 @@ Memory BIST
 The BIST controller runs March C- (ten operations at each of 256 addresses, of which the vertex-table
 macros take the first 128) on all 20 macros at once. A run is requested by a rising edge of
 ``mbist_start``, sampled on ``clk``, or by writing 1 to ``CTRL.BIST_START`` (bit 1 at 0x004). From
-the request on, each stream input closes at the end of its current batch, and the run starts once
-both inputs are closed and no result is outstanding. A core reset cancels a pending request.
-``mbist_done`` falls at the request and rises when the run ends, and ``mbist_fail`` is valid while
-``mbist_done`` is high. ``STATUS.BIST_DONE`` (bit 3) and ``STATUS.BIST_FAIL`` (bit 4) give the same
-outcome to the host, sticky and cleared by writing ones, and can raise ``csr_irq``. A run destroys the
-table contents, so the block then restarts both streams at ``RESTART_BATCH`` as after a core reset.
+the request on, each stream input closes at the end of its current batch. The descriptor input also
+stays open while the record input has begun a batch whose descriptors are still to come. The run
+starts once both inputs are closed and no result is outstanding. A batch that only the descriptor
+input has begun is dropped, and the host sends it again from ``RESTART_BATCH``. A core reset cancels
+a pending request, and a request while a run is pending or running is ignored and leaves
+``mbist_done`` as it is. ``mbist_done`` falls at the request and rises when the run ends, and
+``mbist_fail`` is valid while ``mbist_done`` is high. ``STATUS.BIST_DONE`` (bit 3) and
+``STATUS.BIST_FAIL`` (bit 4) give the same outcome to the host, sticky and cleared by writing ones,
+and can raise ``csr_irq``. A run destroys the table contents, so the block then restarts both streams
+at ``RESTART_BATCH`` as after a core reset, loading it at the edge at which ``mbist_done`` rises.
 
 On the idle block, ``mbist_done`` rose 2,568 cycles of ``clk`` (1.83 us) after the rising edge of
 ``mbist_start``, 2,560 of them in the March sequence. This is the BIST simulation of the routed

@@ -123,13 +123,16 @@ Every stream follows AXI4-Stream: a beat transfers in a cycle with ``tvalid`` an
 high, and a source never withdraws a beat that it offered. ``res_tkeep`` is all ones for each result
 lane that holds a result, and results fill lanes 0 upwards. The AXI4-Lite slave takes one read and one
 write at a time. A write needs address and data, which may come in either order, and answers on
-``bresp``.
+``bresp``. It acts at the ``csr_clk`` edge after its address and data are both taken, and not at all
+if the register reset is in effect by then.
 
 Registers
 ---------
 
 All registers are 32 bits wide at word addresses. A read of an address not listed returns zero with
-OKAY, and a write to one is ignored with OKAY. ``wstrb`` is ignored, and every write is a full word.
+OKAY, and a write to one is ignored with OKAY. Addresses whose two low bits are not zero are not
+listed. Bits not named read as zero. Writes to them, and to registers that are RO without W1C, are
+ignored with OKAY. ``wstrb`` is ignored, and every write is a full word.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +158,8 @@ OKAY, and a write to one is ignored with OKAY. ``wstrb`` is ignored, and every w
      - RO, W1C
      - 0
      - sticky bits, cleared by writing ones: bit 0 ``OVERFLOW`` (a spilled vertex overflowed),
-       bit 1 ``REC_DISCARD``, bit 2 ``DESC_DISCARD``, bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``.
+       bit 1 ``REC_DISCARD`` and bit 2 ``DESC_DISCARD`` (a discarded beat left the ingress register),
+       bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``.
        Bit 8 ``CORE_RESET`` is read only and shows that the core is in reset.
    * - 0x00C
      - ``IRQ_ENABLE``
@@ -177,7 +181,7 @@ OKAY, and a write to one is ignored with OKAY. ``wstrb`` is ignored, and every w
      - ``RECORDS``
      - RO
      - 0
-     - records accepted, discarded ones excluded
+     - records of beats that left the record ingress register, discarded ones excluded
    * - 0x024
      - ``RESULTS``
      - RO
@@ -197,12 +201,12 @@ OKAY, and a write to one is ignored with OKAY. ``wstrb`` is ignored, and every w
      - ``REC_DISCARDED``
      - RO
      - 0
-     - record beats discarded
+     - record beats discarded, counted as they leave the ingress register
    * - 0x034
      - ``DESC_DISCARDED``
      - RO
      - 0
-     - descriptor beats discarded
+     - descriptor beats discarded, counted as they leave the ingress register
    * - 0x038
      - ``STALL_CYCLES``
      - RO
@@ -217,7 +221,8 @@ OKAY, and a write to one is ignored with OKAY. ``wstrb`` is ignored, and every w
      - ``FREE_CHUNKS``
      - RO
      - 0
-     - chunk cycles that the sorter could take and that carried no fresh record or piece
+     - cycles in which the sorter is not stalled and takes no fresh chunk (the end-of-batch chunk
+       counts as one) and no piece, idle cycles included
    * - 0x044
      - ``SPILL_CHUNKS``
      - RO
@@ -247,18 +252,20 @@ Reset behaviour
    * - ``csr_rst_n`` low
      - Keeps streaming. Takes ``RESTART_BATCH`` as zero if a core reset ends meanwhile.
      - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq``
-       low. ``IRQ_ENABLE`` and ``RESTART_BATCH`` return to zero.
+       low. ``IRQ_ENABLE`` and ``RESTART_BATCH`` return to zero. Outstanding requests are dropped
+       without a response.
 
-The reset is registered at the pin and needs three cycles of its clock to take effect. A port accepts
-no transfer while the logic behind it is in reset. The stream inputs may accept again from the fourth
-rising edge of ``clk`` after ``rst_n`` is sampled high, and the AXI4-Lite slave from the fourth edge of
-``csr_clk`` after ``csr_rst_n`` is sampled high. A transfer offered in the first cycle after the reset
-ends is accepted normally.
+Each reset is registered at the pin. Edges are counted here from the edge of the domain's clock that
+samples the pin, which is edge 0. After ``rst_n`` is sampled low, no record or descriptor transfer
+takes place from edge 3 on, and no result transfer from edge 4 on. After it is sampled high, all three
+streams may transfer from edge 3 on, and such a transfer is processed normally. The AXI4-Lite slave
+does the same in ``csr_clk`` edges. No request or response transfers from edge 3 after ``csr_rst_n``
+is sampled low, and transfers may resume from edge 3 after it is sampled high.
 
-``mbist_start`` is sampled on ``clk``. The first sample after a core reset only sets the edge detector,
-so a pin held high through a reset starts no run. Each command from the register domain (a counter
-clear, a BIST start, a ``STATUS`` clear) acts in exactly one core cycle, although a ``csr_clk`` cycle
-spans two.
+``mbist_start`` is sampled on ``clk``. The sample at edge 3 after ``rst_n`` is sampled high only sets
+the edge detector, so a pin held high through a reset starts no run. A rise seen at edge 4 or later
+requests a run. Each command from the register domain (a counter clear, a BIST start, a ``STATUS``
+clear) acts in exactly one core cycle, although a ``csr_clk`` cycle spans two.
 
 Order and conflicts
 -------------------
@@ -280,13 +287,15 @@ Where two requests meet on one resource, the outcome is as below.
      - the second goes in the next group. Candidates of one slot share a read.
    * - vertex-table buffer
      - descriptors of batch b + 2 while batch b is in flight
-     - ``desc_tready`` stays low until every result of batch b has left.
+     - the beat waits in the input's ingress register, which takes two beats before ``desc_tready``
+       falls. It leaves once every result of batch b has left.
    * - vertex-table macro
      - a descriptor write and a gain-lane read in one cycle
      - the read goes first, and the write waits a cycle.
    * - vertex-table buffer
      - records of the expected batch before their descriptors
-     - ``rec_tready`` stays low until the descriptors of every slot of the beat are written.
+     - the beat waits in the input's ingress register, which takes two beats before ``rec_tready``
+       falls. It leaves once the descriptors of every slot of the beat are written.
    * - spill pool
      - a second vertex of degree above W while one is open
      - its first piece waits until the open vertex's drain has ended, and input stalls meanwhile.
@@ -308,10 +317,14 @@ Where two requests meet on one resource, the outcome is as below.
    * - memory BIST
      - ``BIST_START`` or ``mbist_start`` while traffic flows
      - from the request on, each stream input closes at the end of its current batch, and the
-       descriptor input takes at most one beat in two while it waits for that end. The run starts
-       once both inputs are closed and no result is outstanding. It destroys the table contents, so
-       afterwards both buffers are free and both expected batch numbers are ``RESTART_BATCH``, as after
-       a core reset. A core reset cancels a pending request.
+       descriptor input takes at most one beat in two while it waits for that end. The descriptor
+       input also stays open while the record input has begun a batch whose descriptors are still to
+       come. The run starts once both inputs are closed and no result is outstanding. A batch that
+       only the descriptor input has begun is dropped, and the host sends it again from
+       ``RESTART_BATCH``. The run destroys the table contents, so afterwards both buffers are free,
+       and both expected batch numbers are loaded from ``RESTART_BATCH`` at the edge at which
+       ``mbist_done`` rises, as after a core reset. A request while a run is pending or running is
+       ignored and leaves ``mbist_done`` as it is. A core reset cancels a pending request.
    * - result stream
      - ``res_tready`` low
      - results wait in the result FIFO. When the FIFO cannot take a group, the gain stage and then the

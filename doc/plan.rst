@@ -85,7 +85,8 @@ Gain arithmetic
 ---------------
 
 For a vertex with descriptor (C, k, T, kn) and T' as above, w(c) is the sum of the weights of its
-records towards community c, saturated at 2^26 - 1 (UQ18.8). All products are truncated.
+records towards community c, saturated at 2^26 - 1 (UQ18.8). The candidates are the communities
+named by the vertex's records, records of weight zero included. All products are truncated.
 
 * The penalty of a candidate c is p(c) = floor(k x tot(c) / 2^16), in UQ18.8.
 * The gain of a candidate c other than C is g(c) = w(c) - p(c), a signed 27-bit number.
@@ -110,10 +111,10 @@ batch number in ``tuser``, the same on every beat of a batch.
   for a batch without records. ``rec_tkeep`` is all ones for a record that is present and all zeros
   for one that is not.
 * Results come four per beat. Every vertex of the batch gets exactly one result. The results of
-  vertices of degree W or less leave in slot order, together with the stay results of vertices without
-  records. The result of a spilled vertex (degree above W) leaves when its drain ends, possibly after
-  results of the next batch. ``res_tlast`` marks the beat that holds the last result of a batch, which
-  is always the beat's last valid lane.
+  vertices of degree W or less leave in slot order and in batch order, together with the stay results
+  of vertices without records. The result of a spilled vertex (degree above W) leaves when its drain
+  ends, possibly after results of the next batch. ``res_tlast`` marks the beat that holds the last
+  result of a batch, which is always the beat's last valid lane.
 
 All records of one batch towards one community carry the same community total.
 
@@ -121,18 +122,19 @@ The block keeps an expected batch number for each input stream. After a core res
 the ``RESTART_BATCH`` register. A beat whose ``tuser`` differs from its stream's expected number is
 accepted and discarded, and counted. A descriptor beat of the expected batch is written to the table
 buffer of the batch's parity when that buffer is free, and waits otherwise. A record beat of the
-expected batch is accepted once the descriptors of all of its slots are written, and the beat with
-``rec_tlast`` only once the batch's ``desc_tlast`` is written, so that N is known before the batch's
-last stay results. Each stream's expected number advances on the ``tlast`` of a beat of the expected
-batch, and a discarded beat never advances it. So after a reset in mid-batch, the rest of the
-interrupted batch is discarded on both streams until the host sends the restart batch.
+expected batch is taken from the ingress register once the descriptors of all of its slots are
+written, and the beat with ``rec_tlast`` only once the batch's ``desc_tlast`` is written, so that N is
+known before the batch's last stay results. Each stream's expected number advances on the ``tlast`` of
+a beat of the expected batch, and a discarded beat never advances it. So after a reset in mid-batch,
+the rest of the interrupted batch is discarded on both streams until the host sends the restart batch.
 ``RESTART_BATCH`` must name a batch that neither stream had begun before the reset, because
 descriptors carry no slot number and the tail of a batch begun before the reset would be taken as its
 first slots.
 
 The throughput target holds for batches of 64 vertices or more. A batch needs its table buffer until
-its last result has left, about 25 cycles after its last record, so shorter batches at line rate wait
-for descriptors.
+its last result has left. With ``res_tready`` high and no spilled vertex, that is 28 to 30 cycles
+after its last record beat (testbench ``throughput``, all five cases), so shorter batches at line rate
+wait for descriptors.
 
 A spilled vertex may overflow far below 2,048 pairs when its communities crowd into one bucket. For
 example, 16 distinct communities c = 129k (k = 0 to 15) all hash to bucket 0, so a vertex of degree 17
@@ -272,12 +274,13 @@ community goes to bucket h(c) = c[6:0] xor c[13:7] xor c[20:14] xor c[21].
   to landing at one piece every other cycle, so a spilled vertex whose pieces reduce well keeps the
   line rate. Pairs are taken in order, which is ascending community within a piece.
 * The landing stage keeps the four most recently landed communities of the open vertex, with their
-  sums, in a landing cache. A pair whose community is in the cache adds its sum there (saturating) and
-  writes nothing. Otherwise the least recently used entry is evicted and the pair takes its place. An
-  evicted pair is written as one word with an empty partner, because the macros have one port and no
-  write mask. After the last piece's pairs have landed, the cache is flushed oldest first, one word per
-  entry. So a spilled vertex of four communities or fewer writes nothing to the buckets until its last
-  piece, and keeps the line rate whatever its degree.
+  sums, in a landing cache. A pair whose community is in the cache adds its sum there (saturating),
+  makes that entry the most recently used and writes nothing. Otherwise the least recently used entry
+  is evicted and the pair takes its place. An evicted pair is written as one word with an empty
+  partner, because the macros have one port and no write mask. After the last piece's pairs have
+  landed, the cache is flushed least recently used first, one word per entry. So a spilled vertex of
+  four communities or fewer writes nothing to the buckets until its last piece, and keeps the line
+  rate whatever its degree.
 * A bucket whose used words reach four is compacted: its words are read and sent as one chunk through
   a free chunk slot, and the reduced pairs are written back over the words that were read. Pairs that
   arrive meanwhile go to other free words of the bucket. A pair whose bucket has no free word waits
@@ -395,13 +398,16 @@ Its mark is dropped, and the bucket passes whole as a drain pass like every othe
 Peak share of free chunk slots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Peak draw comes from line-rate input in which compaction and drain passes fill the chunk slots that
-fresh chunks leave free. The testbench's ``peak`` case holds three batches of 1,024 vertices. The
-vertices in slots 0 and 700 of each batch are spilled, with degree 128 over 96 communities, eight in
-each of twelve buckets. The others have degree 9 and 8 in turn. Two of these never fit one chunk, so
-two fresh chunks carry 17 records, and at eight records a cycle one chunk cycle in 17 is free. A
-spilled vertex has eight pieces, which the credit lets out without a wait, so its pairs land while
-the fresh vertices behind it stream.
+Peak draw comes from input offered at line rate, in which compaction and drain passes fill the chunk
+slots that fresh chunks leave free. The testbench's ``peak`` case holds three batches of 1,024
+vertices. The vertices in slots 0 and 700 of each batch are spilled, with degree 128 over 96
+communities, eight in each of twelve buckets. The others have degree 9 and 8 in turn. Two of these
+never fit one chunk, so two fresh chunks carry 17 records, and at eight records a cycle one chunk
+cycle in 17 is free. A spilled vertex has eight pieces, which the credit lets out without a wait, so
+its pairs land while the fresh vertices behind it stream. The spilled vertex in slot 0 of the next
+batch waits for the drain of the one in slot 700, and the input stalls meanwhile. The second and
+third batches were taken at 7.52 and 7.55 records a cycle, from the first offered beat to the last
+taken one (testbench ``peak``).
 
 A compaction of this case passes through the following steps. The cycles count from its start.
 

@@ -12,6 +12,9 @@ EQ := eqcheck
 # clock tree: laypnr's own bound on skew, the tree's and a reserve for routing
 PNR_CTS_ARGS := -max_skew 40
 
+# repair settings of every stage that repairs timing, a hook of the placement and clock-tree scripts
+PNR_REPAIR_SETTINGS := $(abspath tools/repair_settings.tcl)
+
 # repair after detailed routing, a hook of the route stage
 PNR_ROUTE_REPAIR := $(abspath tools/route_repair.tcl)
 

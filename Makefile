@@ -39,15 +39,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	PNR_CTS_ARGS='$(PNR_CTS_ARGS)' \
 	PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR) \
+	PNR_REPAIR_SETTINGS=$(PNR_REPAIR_SETTINGS) \
 	GLOBAL_ROUTE_ARGS='$(GLOBAL_ROUTE_ARGS)'
 
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/outline.py flow/outline.tcl \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS := $(FLOW)/floorplan.sum flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl
+PLACE_INPUTS := $(FLOW)/floorplan.sum flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl \
+	$(PNR_REPAIR_SETTINGS)
 CTS_INPUTS := $(FLOW)/place.sum flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_repair.tcl \
-	flow/stage_report.tcl
+	flow/stage_report.tcl $(PNR_REPAIR_SETTINGS)
 ROUTE_INPUTS := $(FLOW)/cts.sum flow/route_prepare.tcl flow/route_check.tcl flow/shift_mode.tcl \
-	constraints/sra_shift.sdc $(PNR_ROUTE_REPAIR)
+	constraints/sra_shift.sdc $(PNR_ROUTE_REPAIR) $(PNR_REPAIR_SETTINGS)
 FINAL_INPUTS := $(FLOW)/route.sum flow/final_prepare.tcl flow/final_report.tcl flow/final_integrity.tcl \
 	flow/shift_mode.tcl
 

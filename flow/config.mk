@@ -63,6 +63,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_check.tcl
 # the repairs there left gcell edges over capacity.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTE_REPAIR)
+# settings of the timing repair, read by each stage's repair script
+export SRA_REPAIR_SETTINGS = $(PNR_REPAIR_SETTINGS)
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_prepare.tcl

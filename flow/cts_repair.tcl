@@ -2,6 +2,7 @@
 # constraints are read again. SDC_FILE is not passed to this stage, so the path comes as SRA_SDC_FILE.
 set ::clock_tree_built 1
 read_sdc $::env(SRA_SDC_FILE)
+source $::env(SRA_REPAIR_SETTINGS)
 
 estimate_parasitics -placement
 repair_timing_helper

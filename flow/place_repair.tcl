@@ -3,6 +3,7 @@
 # changed nothing, while a fresh one gained 6 to 19 ps on the full netlist. Hold waits for the
 # clock tree.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SRA_REPAIR_SETTINGS)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

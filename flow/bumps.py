@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the supply bumps of sra as sign-off power sources.
 
-VDD and VSS bumps alternate on a 25 um checkerboard, so that each rail has a bump every
-50 um. Only bumps whose whole pad lies over the L are kept. A bump feeds the M9 straps of its
+VDD and VSS bumps alternate on a 50 um checkerboard, so that neighbouring bumps stand 50 um
+apart. Only bumps whose whole pad lies over the L are kept. A bump feeds the M9 straps of its
 net under its pad, so each strap under a pad gets three source points, at the pad's centre
 line and 6 um either side.
 """
@@ -10,7 +10,7 @@ import argparse
 import re
 import sys
 
-PITCH = 25.0
+PITCH = 50.0
 PAD = 16.0
 SPREAD = (-6.0, 0.0, 6.0)
 LAYER = "M9"
@@ -98,8 +98,8 @@ def main():
             bumps[net] += 1
 
     with open(args.toml, "w") as f:
-        f.write(f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {PAD:g} um, {2 * PITCH:g} um apart "
-                f"on each rail, written by flow/bumps.py\n")
+        f.write(f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {PAD:g} um at a {PITCH:g} um pitch, "
+                f"the rails alternating, written by flow/bumps.py\n")
         f.write("[power]\n")
         for net in NETS:
             entries = ",\n  ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in sources[net])

@@ -14,6 +14,14 @@ the north-east corner.
 
 ## Targets and results
 
+Since the figures below were measured, the gain stage was changed so that batch ends cost no
+candidate cycle (commit df05bd4), the supply bumps moved to the required 50 um pitch with a denser
+M8 and M9 mesh (5f9ab9d), and the layout's timing repair prices area lower (4a82452). The layout is
+therefore rebuilt, and the figures of the table that come from a layout, a sign-off run or the own
+checks describe the earlier layout of commit 015a355 until the whole sign-off run of the new layout
+has ended. Its sign-off is open. The testbench figures at df05bd4 are 8.0000 records per cycle in
+every case of `throughput`, including the four new cases with one community per record.
+
 Sign-off figures come from the whole sign-off run of `make signoff` at commit 015a355, from an empty
 build folder, which ended SIGNOFF PASS with nothing pending (runs/signoff_whole.rst,
 runs/signoff.csv). Figures of the project's own checks come from the same `make signoff` unless the

@@ -95,8 +95,8 @@ is 0.7 V for every library in use. VSS is held at 0 V, and its drop is the rise 
 percentage is taken of 0.7 V on both rails.
 
 ``flow/power_sources.toml`` lists three source points on each M9 strap under each bump.
-``scripts/ir_sources.py`` writes them as ``analyze_power_grid`` source squares of 1.6 um, the width of
-an M9 strap, at the rail's voltage. Bumps are taken as ideal sources: no bump, package or board
+``scripts/ir_sources.py`` writes them as ``analyze_power_grid`` source squares of 1.6 um, which lie
+inside the 1.8 um M9 straps, at the rail's voltage. Bumps are taken as ideal sources: no bump, package or board
 resistance is modelled.
 
 Grid resistance
@@ -158,19 +158,22 @@ All outputs go to ``build/checks/ir``:
 Measured results
 ----------------
 
-On the routed layout of commit 015a355, rebuilt in a clone whose DEF is byte for byte that of the
-sign-off build, with the peak power of ``make check-power`` (230,279 cells, 0.1632 W at 1.25 times,
-with the macros 0.2382 W) and the 62 bumps per rail of ``flow/power_sources.toml``, ``make check-ir``
-gave:
+On the routed layout of commit 7c6c914, rebuilt in a clone whose DEF is byte for byte that of the
+sign-off build, with the peak power of ``make check-power`` (233,658 cells, 0.1712 W at 1.25 times,
+with the macros 0.2462 W) and the 17 ``VDD`` and 16 ``VSS`` bumps at a 50 um pitch of
+``flow/power_sources.toml`` (138 and 129 source points), ``make check-ir`` gave:
 
 .. code-block:: text
 
-   ir_check: VDD worst 10.9 mV (1.56% of 0.70 V), average 2.4 mV, worst of 487001 cell terminals 10.9 mV at FILLER_550_3136 (171.6660, 150.9300), limit 3%: pass
-   ir_check: VSS worst 9.6 mV (1.37% of 0.70 V), average 2.5 mV, worst of 487001 cell terminals 9.6 mV at u_sorter.ranks\[0\].u_rank.side_out\[0\]$_DFF_P_ (216.1350, 206.2800), limit 3%: pass
-   ir_check: PASS VDD 1.56%, VSS 1.37% against 3% at 1.25x load, all bumps, analysis 315 s
+   ir_check: VDD worst 14.5 mV (2.07% of 0.70 V), average 5.0 mV, worst of 479047 cell terminals 14.5 mV at clkbuf_leaf_14__052904_ (270.5940, 140.1300), limit 3%: pass
+   ir_check: VSS worst 16.7 mV (2.39% of 0.70 V), average 5.0 mV, worst of 479047 cell terminals 16.7 mV at _317638_ (338.9580, 135.0000), limit 3%: pass
+   ir_check: PASS VDD 2.07%, VSS 2.39% against 3% at 1.25x load, all bumps, analysis 394 s
 
-The maps are runs/sra_ir_vdd.png and runs/sra_ir_vss.png. The block uses about half of the 3% budget
-on each rail, and the chip's own drop adds to it.
+The maps are runs/sra_ir_vdd.png and runs/sra_ir_vss.png. Both worst points lie in the south-east
+arm under the notch, where the nearest bumps of each rail stand 50 to 80 um away. The block uses
+about 70% and 80% of the 3% budget, and the chip's own drop adds to it. The mesh was made denser for
+these bumps (M8 and M9 1.8 um wide at a 6 um pitch, from 1.6 um at 10 um), since with the old mesh
+the same check failed on the layout of commit 7e0954a (runs/batch_end.rst).
 
 Earlier runs, on the 1,014-row layout with the workload's full-load power and the 55 bumps per rail
 that were then written for the first outline, found and removed a fault of the analysis itself. The

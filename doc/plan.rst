@@ -577,7 +577,7 @@ margin at the slow corner with LVT cells. SLVT is kept for the compare and selec
 the cells.
 
 The requirements put the block at about 85,000 cells. That figure is an estimate, not a target. The
-netlist that synthesis makes at W = 16 of the RTL of commit 40bcb1d has 182,659 cells, 51,087 of them
+netlist that synthesis makes at W = 16 of the RTL of commit df05bd4 has 183,008 cells, 51,158 of them
 flops, besides the 20 macros, and the planned size is now this measured count. Sign-off's limits set
 the planned count at 170,000 cells, twice the estimate, and reject a synthesized netlist of more than
 1.5 times that, 255,000 cells.
@@ -589,70 +589,71 @@ the planned count at 170,000 cells, twice the estimate, and reject a synthesized
      - Cells
      - Flops
    * - sorter
-     - 35,514
+     - 35,161
      - 13,633
    * - reducer
-     - 11,985
+     - 11,894
      - 3,830
    * - candidate queue
-     - 21,384
-     - 5,869
+     - 22,199
+     - 5,936
    * - spill manager, landing FIFO aside
-     - 17,305
+     - 17,411
      - 5,288
    * - landing FIFO
-     - 14,251
+     - 14,312
      - 8,401
    * - vertex table, macros aside
-     - 3,613
+     - 3,648
      - 233
    * - gain lanes (8)
-     - 32,831
-     - 5,588
+     - 32,420
+     - 5,592
    * - best candidate (``vertex_best``)
-     - 12,548
+     - 12,783
      - 2,578
    * - result packer
-     - 3,712
+     - 3,731
      - 1,383
    * - registers and counters
-     - 2,002
+     - 1,987
      - 479
    * - memory BIST
-     - 283
+     - 274
      - 55
    * - chunk builder
-     - 6,304
+     - 6,208
      - 2,303
    * - record ingress
-     - 1,425
+     - 1,424
      - 1,106
    * - descriptor ingress
-     - 987
+     - 990
      - 330
    * - reset pipes and queue stall
-     - 38
+     - 46
      - 11
    * - inverters on flop outputs
-     - 18,385
+     - 18,428
      - 0
    * - other
      - 92
      - 0
    * - total
-     - 182,659
-     - 51,087
+     - 183,008
+     - 51,158
 
 The counts come from ``python3 scripts/unit_sizes.py build/synth/sra.v --report
 build/synth/sra.cells.txt``, which fails unless the rows add up to the cell, flop and macro totals
 of the synthesis report. Flops, clock gates and macros are counted by their instance names. Every
 other cell counts to the unit whose registers it feeds or, when it feeds registers of several units,
 to the unit whose registers it reads. The landing FIFO's row includes its read multiplexer. The
-sorter, reducer, spill manager and gain lane rows include their root clock gates, the sorter and
+sorter, reducer, spill manager and gain lane rows include their root clock gates (the gain lanes'
+row also the end-of-batch stages beside them), the sorter and
 reducer rows their occupancy counters, and the memory BIST row the ingress closing and idle logic at
 the top level. The kit's only flop with a scan twin has an inverted output (QN), and synthesis keeps
-every register's polarity, so 18,385 inverters sit directly on the outputs of 18,380 flops. They are
-counted apart. The other row holds the 32 scan-out buffers, a tie cell and 59 cells that read and
+every register's polarity, so 18,428 inverters sit directly on flop outputs. They are counted apart.
+The other row holds the 32 scan-out buffers, a tie cell and 59 cells that read and
 feed registers of several units, most of them between the chunk builder and the spill manager.
 
 W stays at 16, the width that this specification plans for. A whole sign-off run at this size fits

@@ -154,7 +154,7 @@ through the record rate.
 Measured figures
 ----------------
 
-Run on the routed layout of commit 015a355 (230,279 standard cells, 20 macros), rebuilt by ``make
+Run on the routed layout of commit 7c6c914 (233,658 standard cells, 20 macros), rebuilt by ``make
 final`` in a clone whose DEF is byte for byte that of the sign-off build, with powers in mW:
 
 .. list-table::
@@ -169,35 +169,38 @@ final`` in a clone whose DEF is byte for byte that of the sign-off build, with p
      - Macros, left out
    * - idle
      - 0.000
-     - 3.318
-     - 0.420
-     - 0.319
-     - 2.579
+     - 4.303
+     - 0.457
+     - 0.678
+     - 3.167
      - 2.578
    * - quarter
      - 2.000
-     - 32.721
-     - 13.056
-     - 8.889
-     - 10.776
-     - 4.347
+     - 35.241
+     - 13.730
+     - 9.920
+     - 11.591
+     - 4.348
    * - full
      - 7.979
-     - 103.890
-     - 46.473
-     - 31.125
-     - 26.292
-     - 8.772
+     - 109.329
+     - 48.425
+     - 33.689
+     - 27.215
+     - 8.749
    * - peak
      - 7.676
-     - 130.545
-     - 60.906
-     - 35.964
-     - 33.675
-     - 10.596
+     - 136.948
+     - 63.355
+     - 38.974
+     - 34.618
+     - 10.599
 
-Idle is 0.032 of full load and quarter load 0.315, and no macro was active at idle, so the check
-passed. The peak window draws 1.257 times the full-load standard-cell power. Its vertices of degree 8
+Idle is 0.039 of full load and quarter load 0.322, and no macro was active at idle, so the check
+passed. The peak window draws 1.253 times the full-load standard-cell power. Its vertices of degree 8
 and 9 in turn never share a chunk, so a fresh chunk leaves in 16 cycles of 17 and compaction passes
 take most of the rest, and the sorter's and reducer's clocks run in nearly every cycle. The share of
-each unit was not broken down. On 4 threads the check took 4 min 7 s (simulations of 66, 106, 30 and 3 s, power run of 24 s).
+each unit was not broken down. The layout of commit 015a355 drew 3.3, 32.7, 103.9 and 130.5 mW in the
+same windows. Of the 1.0 mW added at idle, 0.59 mW is in the clock group. This layout has 21.0% SLVT
+cells against 10.7% and 1.5% more cells, but how much of the rise each accounts for was not
+separated. On 4 threads the check took 5 min 0 s.

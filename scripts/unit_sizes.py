@@ -12,7 +12,7 @@ UNITS = [
     ("landing FIFO", r"u_spill_manager\.(g_land\[|land_count_q|read_at_q|write_at_q|head_mask_q|head_count_q)"),
     ("spill manager", r"u_spill_manager\.|u_spill_clock\."),
     ("vertex table", r"u_vertex_table\."),
-    ("gain lanes", r"gain_lanes\[|u_gain_clock\."),
+    ("gain lanes", r"gain_lanes\[|u_gain_clock\.|u_batch_end_gate\.|batch_end_stages\["),
     ("best candidate", r"u_vertex_best\."),
     ("result packer", r"u_result_packer\."),
     ("registers and counters", r"u_csr_regs\.|u_csr_counters\.|u_csr_clock\.|csr_clk_en_q"),

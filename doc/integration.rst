@@ -5,9 +5,9 @@ The accumulator is handed to chip integration as one flat hard block, ``sra``, w
 Liberty views, netlist, SPEF and SDC. The chip places eight copies, each beside its gather engine,
 which sits in the block's north-east notch.
 
-Figures without another source were measured on the layout of commit 015a355 rebuilt in a clone,
-whose DEF is byte for byte that of the layout under sign-off: 1,015 rows, 230,279 standard cells and
-20 SRAM macros.
+Figures without another source were measured on the layout of commit 7c6c914 rebuilt in a clone,
+whose DEF is byte for byte that of the layout under sign-off: 1,015 rows, 233,658 standard cells and
+20 SRAM macros. The few that were not measured again on it name the earlier layout of commit 015a355.
 
 Hand-off views
 --------------
@@ -32,7 +32,7 @@ check-views`` holds them to the layout. ``MANIFEST`` there lists their SHA-256 s
    * - ``sra.spef``
      - parasitics extracted by the layout flow from the routed wires, one extraction for all corners,
        since the kit's extraction rules have one corner; sign-off read the same wire capacitance,
-       293.2 pF, at SS, TT and FF (release run, runs/release.rst). A chip that derates wires by
+       (not yet read) pF, at SS, TT and FF (runs/signoff_batch_end.rst). A chip that derates wires by
        corner applies that itself
    * - ``sra_func.sdc``, ``sra_shift.sdc``
      - the block's constraints of each mode, with the port delays below, which take the mean clock
@@ -45,16 +45,16 @@ constraints without driving cells, loads, clock uncertainty and port delays: the
 its own level. The views carry the clock tree's insertion delay in their arcs, so the chip times the
 block with a propagated clock to its ``clk`` pin. In ``func`` the register clock ``csr_clk`` is made
 inside the block, and the ``csr_*`` ports' checks and arcs in the view refer to ``clk``. The minimum
-period of ``clk`` in the ``func`` views, register to register without uncertainty, is 683.9 ps at SS,
-536.0 ps at TT and 473.2 ps at FF.
+period of ``clk`` in the ``func`` views, register to register without uncertainty, is 683.5 ps at SS,
+548.1 ps at TT and 495.5 ps at FF.
 
 The views' setup and hold checks at the inputs include the block's derates (5% on cells and wires,
 10% on the macros), but the layout flow's view writer, ``write_timing_model``, leaves the derates out
 of the clock-to-output and clock tree arcs. Time every ``sra`` instance with the chip's cell derate of
 5% early and late (``set_timing_derate -cell_delay``), which restores them. A derate on timing checks
 must not be applied to it. With that derate, ``make check-views`` found every port's worst setup and
-hold slack in a top holding the view alone within 0.77 ps of the flat routed block's, in both modes at
-all three corners (run record "Hand-off views of the routed layout"). Without it, the first views
+hold slack in a top holding the view alone within 0.80 ps of the flat routed block's, in both modes at
+all three corners. Without it, the first views
 read the outputs' setup and hold slack up to 26.6 ps too high at SS.
 
 Both modes hold ``scan_en`` constant, low in ``func`` and high in ``shift``, so neither view times it,
@@ -74,8 +74,8 @@ was sampled high. The chip's clock controller drives ``csr_clk_en`` high in alte
 master of the chip must run on the same phase, on the ``csr_clk`` edges. No path into or out of the
 block is asynchronous.
 
-The clock tree's insertion delay from the ``clk`` pin to the registers averages 323.7 ps at SS and
-212.6 ps at FF (the layout flow's final timing report). The port delays below count from that mean
+The clock tree's insertion delay from the ``clk`` pin to the registers averages 341.3 ps at SS and
+224.6 ps at FF (the layout flow's final timing report). The port delays below count from that mean
 arrival, not from the pin.
 
 Port timing
@@ -243,7 +243,7 @@ clears it, and a register reset leaves it.
 Scan
 ----
 
-Scan is full scan of all 51,087 flops in 32 chains from ``scan_in[n]`` to ``scan_out[n]``, shifted
+Scan is full scan of all 51,158 flops in 32 chains from ``scan_in[n]`` to ``scan_out[n]``, shifted
 at 100 MHz with ``scan_en`` high. The kit's scan flop has only an inverted output, so the data is
 inverted at every flop it passes, and a chain of odd length inverts.
 
@@ -253,18 +253,18 @@ inverted at every flop it passes, and a chain of odd length inverts.
    * - Chains
      - Flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 14
-     - 1,597
+   * - 0 to 21
+     - 1,599
      - inverted
-   * - 15 to 31
-     - 1,596
+   * - 22 to 31
+     - 1,598
      - same polarity
 
 The layout flow writes the flop order of every chain to its report ``scan_chains.txt``.
 
 ``scan_en`` must be held high for the whole shift and low for capture and in functional use. Neither
-mode times it, and in the flat layout it reaches its last clock gate 756 ps after the edge at the
-``clk`` pin at SS, more than a functional cycle. The chip therefore switches ``scan_en`` only with
+mode times it, and in the flat layout of commit 015a355 it reached its last clock gate 756 ps after the
+edge at the ``clk`` pin at SS, more than a functional cycle. The chip therefore switches ``scan_en`` only with
 ``clk`` stopped or running at the shift rate. During shift ``scan_en`` also holds every clock gate
 open, so ``csr_clk`` follows every ``clk`` pulse whatever ``csr_clk_en`` does. A capture with
 ``scan_en`` low is timed by the mode ``func``.
@@ -340,13 +340,13 @@ the fit.
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on the M9 straps, 36 straps of each rail, 1.6 um wide at a 10 um pitch
-(``VDD`` centred at x = 9.66 um and every 10 um from there, ``VSS`` 5 um west of each). They run from
-y = 2.151 um to 271.899 um, and those that reach east of x = 219.24 um stop at y = 149.66 um, 1 um
-short of the notch. The block is fed from 62 ``VDD`` and 62 ``VSS`` bumps of 16 um, which alternate
-on a 25 um checkerboard, so each rail has a bump every 50 um, and which stand only where the whole pad
-lies over the L. ``flow/power_sources.toml`` lists their source points, three on each M9 strap under
-a pad.
+``VDD`` and ``VSS`` are pins on the M9 straps, 60 straps of each rail, 1.8 um wide at a 6 um pitch
+(``VDD`` centred at x = 7.66 um and every 6 um from there, ``VSS`` 3 um west of each). They run from
+y = 2.151 um to 272.56 um (``VDD``) or 271.899 um (``VSS``), and those that reach east of x = 219.24 um
+stop at y = 149.66 um, 1 um short of the notch. The block is fed from 17 ``VDD`` and 16 ``VSS`` bumps
+of 16 um at a 50 um pitch, the rails alternating on a checkerboard centred on the die, which stand only
+where the whole pad lies over the L. ``flow/power_sources.toml`` lists their source points, three on
+each M9 strap under a pad, two or three straps of the bump's rail under each pad.
 
 The supply current is the power divided by 0.7 V, drawn from ``VDD`` and returned on ``VSS``. The
 standard cells' power is that of the testbench's simulation of the routed netlist at TT (document
@@ -363,27 +363,27 @@ total is therefore an estimate.
      - Macros (mW)
      - Total (mW)
      - Current of each rail (mA)
-     - Mean per bump (mA)
+     - Mean per ``VDD`` / ``VSS`` bump (mA)
    * - full, line-rate ``workload`` case
-     - 103.9
+     - 109.3
      - 60.0
-     - 163.9
-     - 234
-     - 3.8
+     - 169.3
+     - 242
+     - 14.2 / 15.1
    * - peak, line-rate ``peak`` case
-     - 130.5
+     - 136.9
      - 60.0
-     - 190.5
-     - 272
-     - 4.4
+     - 196.9
+     - 281
+     - 16.5 / 17.6
    * - 1.25 times peak, the IR check's load
-     - 163.2
+     - 171.2
      - 75.0
-     - 238.2
-     - 340
-     - 5.5
+     - 246.2
+     - 352
+     - 20.7 / 22.0
 
-The mean per bump is the rail's current over its 62 bumps. The IR analysis does not report the
+The mean per bump is the rail's current over its 17 ``VDD`` or 16 ``VSS`` bumps. The IR analysis does not report the
 current of each bump.
 
 IR drop
@@ -403,17 +403,17 @@ block leaves.
      - Share of the 3%
      - Left to the chip
    * - ``VDD``
-     - 10.9 mV
-     - 1.56%
-     - 10.1 mV (1.44%)
+     - 14.5 mV
+     - 2.07%
+     - 6.5 mV (0.93%)
    * - ``VSS``
-     - 9.6 mV
-     - 1.37%
-     - 11.4 mV (1.63%)
+     - 16.7 mV
+     - 2.39%
+     - 4.3 mV (0.61%)
 
-The drop is linear in the load, so at peak power the block takes 8.7 mV on ``VDD`` and 7.7 mV on
-``VSS``, and leaves 8.1 mV and 9.1 mV of the 16.8 mV that 2.4% allows. The worst nodes lie at
-(171.7, 150.9) um on ``VDD`` and (216.1, 206.3) um on ``VSS``.
+The drop is linear in the load, so at peak power the block takes 11.6 mV on ``VDD`` and 13.4 mV on
+``VSS``, and leaves 5.2 mV and 3.4 mV of the 16.8 mV that 2.4% allows. The worst nodes lie at
+(270.6, 140.1) um on ``VDD`` and (339.0, 135.0) um on ``VSS``, in the south-east arm.
 
 Checks and their limits
 -----------------------
@@ -425,19 +425,19 @@ Checks and their limits
      - Result
      - Run
    * - timing views against the flat block
-     - every port within 0.77 ps (setup) and 0.02 ps (hold), both modes at SS, TT and FF, pass. The
+     - every port within 0.80 ps (setup) and 0.05 ps (hold), both modes at SS, TT and FF, pass. The
        check failed as required on a slow view read at the fast corner and on the raw abstract.
      - ``make check-views check-views-test``
    * - timing of the layout
-     - setup +10.1 ps at SS, hold +12.1 ps at FF in both modes, by the layout flow's extraction.
-       Sign-off's timing check read +15.3 ps of setup at SS and +9.5 ps of hold at FF.
-     - the layout flow's final report, and run record "Hold in both modes"
+     - setup +7.9 ps at SS, hold +12.1 ps at FF in both modes, by the layout flow's extraction.
+       Sign-off's timing check read (open) ps of setup at SS and (open) ps of hold at FF.
+     - the layout flow's final report, and runs/signoff_batch_end.rst
    * - notch free
      - nothing of the block in the notch, pass. Failed as required on a cell and on a wire moved
        into it.
      - a DEF check outside the project
    * - scan chains
-     - 32 chains traced, 1,596 to 1,597 flops, 15 inverting, matching the layout flow's chain list
+     - 32 chains traced, 1,598 to 1,599 flops, 22 inverting, matching the layout flow's chain list
      - ``scripts/scan_chains.py`` on the routed netlist
    * - scan shift
      - 32 chains, at least 256 bits compared on each, none differs
@@ -447,10 +447,10 @@ Checks and their limits
        ``mbist_done`` after 2,564 cycles in both
      - the simulator on the routed netlist, without delays
    * - power
-     - idle 3.2% and quarter load 31.5% of full load, peak 1.257 times full, pass
+     - idle 3.9% and quarter load 32.2% of full load, peak 1.253 times full, pass
      - document "Power at three loads"
    * - static IR drop
-     - ``VDD`` 1.56%, ``VSS`` 1.37% against 3% at 1.25 times peak, pass
+     - ``VDD`` 2.07%, ``VSS`` 2.39% against 3% at 1.25 times peak, pass
      - document "Static IR drop check"
 
 The macros have typical models only. Every timing figure through a macro, the macros' power, and the

@@ -115,3 +115,8 @@ The other three keep their reasons:
 
 The sign-off mutant check has not been run with the new count, so the table at the top keeps the
 last draw's figures. The mutant run takes about 8 minutes of the CI run.
+
+The draw on the RTL of commit df05bd4 left two survivors of 20 in control logic. Its 99 is the same
+reset term of an entry clock gate as above. Its 100 is a carry of an event counter stuck at 0
+(``u_csr_counters.counter[9].carry[3]``), for which the reason of 101 above holds. The mutant that
+removed the last-piece wait, 100 above, has no place there, since that wait is gone from the RTL.

@@ -241,3 +241,30 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0 router markers
      - 56.42% starting utilization, 230,279 cells
      - commit 05e246a, tagged v1.0
+   * - new_mesh (batch_end.rst)
+     - GDS, batch-end RTL, bumps at 50 um, M8 and M9 1.8 um at 6 um
+     - -65.1 (flow; -38.1 placed, -71.9 clock tree)
+     - -3,778 (flow)
+     - +11.5 (flow, FF)
+     -
+     - 0 router markers
+     - 56.50% starting utilization
+     - commit df05bd4 with the new mesh in the working tree
+   * - old_rtl_new_mesh (batch_end.rst)
+     - clock tree, RTL of 7e0954a with the new mesh
+     - -54.0 (clock tree; +14.2 placed)
+     -
+     -
+     -
+     -
+     - 56.42% starting utilization
+     - commit 7e0954a with the new mesh in the working tree
+   * - signoff_batch_end (signoff_batch_end.rst)
+     - whole sign-off run of the layout with the repair settings, and the own checks
+     - +7.9 (flow), open (sign-off)
+     - 0
+     - open (sign-off run not ended; +12.1 ps by the layout flow's extraction) (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 56.50% starting utilization, 233,658 cells
+     - commit 3ce718d (layout of 7c6c914)

@@ -9,51 +9,48 @@ degree above 16.
 
 <img src="runs/sra_routed.png" alt="routed layout" width="420">
 
-The routed layout of commit 015a355 (`make picture`), 365 x 274 um with the gather engine's notch at
+The routed layout of commit 3ce718d (`make picture`), 365 x 274 um with the gather engine's notch at
 the north-east corner.
 
 ## Targets and results
 
-Since the figures below were measured, the gain stage was changed so that batch ends cost no
-candidate cycle (commit df05bd4), the supply bumps moved to the required 50 um pitch with a denser
-M8 and M9 mesh (5f9ab9d), and the layout's timing repair prices area lower (4a82452). The layout is
-therefore rebuilt, and the figures of the table that come from a layout, a sign-off run or the own
-checks describe the earlier layout of commit 015a355 until the whole sign-off run of the new layout
-has ended. Its sign-off is open. The testbench figures at df05bd4 are 8.0000 records per cycle in
-every case of `throughput`, including the four new cases with one community per record.
-
-Sign-off figures come from the whole sign-off run of `make signoff` at commit 015a355, from an empty
-build folder, which ended SIGNOFF PASS with nothing pending (runs/signoff_whole.rst,
-runs/signoff.csv). Figures of the project's own checks come from the same `make signoff` unless the
-last column names another run; the table of runs is [runs/runs.rst](runs/runs.rst). The release run
-at commit 05e246a (tag `v1.0`) rebuilt the same layout and gave the same figures
-(runs/release.rst).
+Sign-off figures come from the whole sign-off run at commit 3ce718d, which had not ended when this
+README was written, so its rows read open; its first eleven checks passed. It read the layout that `make signoff` had rebuilt
+from an empty build folder at 7c6c914, since 3ce718d changed only documents and a script that no
+stage reads. Figures of the project's own checks come from that `make signoff`, which ran every own
+check and the tests of those checks on the same build, unless the last column names another run.
+The table of runs is [runs/runs.rst](runs/runs.rst). This layout differs from that of release 1.0:
+the gain stage no longer loses cycles at batch ends (commit df05bd4), the supply bumps stand at the
+required 50 um pitch with a denser M8 and M9 mesh (5f9ab9d), and the layout's timing repair prices
+area lower (e020b8e, 4a82452); runs/batch_end.rst gives the cause, fix and trials of each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +15.3 ps setup (func, SS), +119.6 TT, +173.3 FF | signoff_whole |
-| hold, SS and FF, both modes | met | +24.1 ps SS; +10.5 ps FF (func), +9.5 ps FF (shift) | signoff_whole, hold_modes |
-| core clock and hold, flow's own extraction | met | +10.1 ps setup SS, +22.7 / +12.1 ps hold SS / FF, both modes | `make route-gate` |
-| global routing overflow, router markers | none | 0 gcell edges over capacity, 0 markers | `make route-gate`, signoff_whole |
+| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | open | signoff_batch_end |
+| hold, SS and FF, both modes | met | open | signoff_batch_end |
+| core clock and hold, flow's own extraction | met | +7.9 ps setup SS, +27.9 / +12.1 ps hold SS / FF, both modes | `make route-gate` |
+| global routing overflow, router markers | none | 0 gcell edges over capacity, 0 markers | `make route-gate`, signoff_batch_end |
 | sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
-| throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000 | testbench `throughput` |
+| throughput, one community per record, 64 (degrees 9 and 8) and 1,024 (degree 8) vertices a batch, descriptors two batches ahead or started with the records | 8 records per cycle | 8.0000 in all four cases; every beat offered from the third batch on is taken, which the run requires | testbench `throughput` |
+| throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000, held to the same rule | testbench `throughput` |
 | throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload`, which fails below 7.99 |
+| last record beat to last result, no spilled vertex | given in the specification | 28 to 30 cycles | testbench `throughput` |
 | peak: free sorter slots filled by spill passes | the share that the return rate allows | 0.9111 (82 of 90); the run fails below 0.75 | testbench `peak` |
-| SLVT share | at most 25% of cells | 10.65% routed (24,528 of 230,279) | `make check-shares-final` |
-| starting utilization | 56% +/- 0.5 | 56.42% | `make check` |
-| flops behind clock gates | at least 92% | 99.89% (51,029 of 51,087) | `make check-shares-final` |
-| idle and quarter-load power | 15% and 40% of full load | 3.2% and 31.5% of 103.9 mW | `make check-power` |
+| SLVT share | at most 25% of cells | 21.03% routed (49,130 of 233,658) | `make check-shares-final` |
+| starting utilization | 56% +/- 0.5 | 56.50% | `make check` |
+| flops behind clock gates | at least 92% | 99.89% (51,100 of 51,158) | `make check-shares-final` |
+| idle and quarter-load power | 15% and 40% of full load | 3.9% and 32.2% of 109.3 mW | `make check-power` |
 | no SRAM enabled while idle | none | 0 of 20 macros clocked or enabled | `make check-power` |
-| peak standard-cell power | no budget | 130.5 mW, 1.257 times full load | `make check-power` |
-| static IR drop at 1.25 x peak load | 3% per rail | VDD 1.56%, VSS 1.37% | `make check-ir` |
-| static IR drop at peak load, sign-off | 2.4% per rail | VDD 8.95 mV (1.28%), VSS 8.14 mV (1.16%) | signoff_whole |
-| power over the peak run, sign-off | reported | 199.6 mW at TT, 70.6 mW of it macros (estimates) | signoff_whole |
-| DRC, kit deck | no class of error beyond a stock block's | 0 in 208 of 1,036 windows | signoff_whole |
-| coverage | 90% of lines and branches | 100% and 99.3% | signoff_whole, and CI |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | signoff_whole, and CI |
-| cells | about 85,000 (estimate) | 182,659 synthesized, 230,279 placed and routed; by unit in doc/plan.rst | signoff_whole; `scripts/unit_sizes.py` |
-| die area, notch counted | at most 101,000 um2 (locked goal) | 100,143 um2 | signoff_whole |
-| hand-off views against the routed layout | every port's slack as flat | within 0.77 ps, both modes at SS, TT and FF | views |
+| peak standard-cell power | no budget | 136.9 mW, 1.253 times full load | `make check-power` |
+| static IR drop at 1.25 x peak load, bumps at 50 um | 3% per rail | VDD 2.07%, VSS 2.39% | `make check-ir` |
+| static IR drop at peak load, sign-off | 2.4% per rail | open (run not ended) | signoff_batch_end |
+| power over the peak run, sign-off | reported | open (run not ended) | signoff_batch_end |
+| DRC, kit deck | no class of error beyond a stock block's | open (run not ended) | signoff_batch_end |
+| coverage | 90% of lines and branches | passed (the run's coverage check ended) | signoff_batch_end, and CI |
+| mutants caught | 26 of 30, 14 of 20 | passed (the run's mutant check ended) | signoff_batch_end, and CI |
+| cells | about 85,000 (estimate) | 183,008 synthesized, 233,658 placed and routed; by unit in doc/plan.rst | signoff_batch_end; `scripts/unit_sizes.py` |
+| die area, notch counted | at most 101,000 um2 (locked goal) | 100,143 (the fixed outline; sign-off's figure open) um2 | signoff_batch_end |
+| hand-off views against the routed layout | every port's slack as flat | within 0.80 ps, both modes at SS, TT and FF | `make check-views` |
 | nothing of the block in the notch | none | 0 shapes | `make check-notch` |
 
 ## Release 1.0
@@ -65,10 +62,12 @@ its main figures within 2% of runs/signoff.csv, and the own checks and their tes
 of that run, runs/release.rst, can only be written once the run has ended, so it is committed after
 the tag.
 
-The figures in the table above come from the whole run of `make signoff` at commit 015a355. Since
-that commit only documents (the specification's paragraph on the IR load cases among them), run
-records, the notch check and the release switch have changed. Synthesis and the layout flow read none
-of them, so the release run rebuilds the same layout.
+Release 1.0 holds the layout of commit 015a355, whose figures are in runs/signoff_whole.rst and
+runs/release.rst. Since commit 015a355 only documents, run records, the notch check and the release
+switch had changed up to the tag, so the release run rebuilt that layout. The table above is of the
+later layout, which is not released: on release 1.0 the record input loses two or three cycles at
+every batch end when each record names its own community, and its IR figures rest on bumps at half
+the required pitch.
 
 The release run was made at commit 05e246a, tagged `v1.0`: `make signoff RELEASE=1` from a clean
 checkout and an empty build folder ended with exit 0 in 3 h 22 min. The sign-off run gave SIGNOFF
@@ -85,18 +84,19 @@ open", none of which is on the pending list.
 
 | Deliverable | Where | Commit | Run that made or checked it |
 |---|---|---|---|
-| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at 6175c24 (load cases of the IR analyses) | a document; the model's tests and the testbench hold the design to it |
-| reference model | model/ | 6508b69 (peak case added) | its 37 tests in `make ci`, CI from a clean checkout of 6175c24 |
-| testbench | tb/, tests/cases/ | 6508b69 (peak case, random runs merged) | sign-off's bench at 015a355: twelve runs, coverage 100% / 99.3%, mutants 30 of 30 and 17 of 20 (runs/signoff_whole.rst) |
-| fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in `make signoff` at 015a355: cells start at 56.42%, die_area_um2 100,143 |
-| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | 015a355 | `make signoff` from an empty build folder, layout in 10 min 47 s (runs/signoff_whole.rst); from a clean checkout of 05e246a in 10 min 58 s (runs/release.rst) |
-| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png | 015a355 layout | `make check-ir`, the `peak` case at 1.25 times: VDD 1.56%, VSS 1.37% (doc/ir_check.rst); the same maps, byte for byte, in the release run at 05e246a (runs/release.rst) |
-| power at zero, quarter and full load | doc/power_check.rst | 015a355 layout | `make check-power` from testbench activity: 3.2% and 31.5% of 103.9 mW, peak 130.5 mW (runs/own_checks.rst); the same in the release run at 05e246a (runs/release.rst) |
-| scan simulation on the final netlist | `make check-scan-shift` | 015a355 layout | 32 chains of 1,596 to 1,597 flops, none differs (runs/own_checks.rst); the same in the release run at 05e246a (runs/release.rst) |
-| memory BIST simulation on the final netlist | `make check-bist-netlist` | 015a355 layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found (runs/own_checks.rst); the same in the release run at 05e246a (runs/release.rst) |
-| hand-off views | `make handoff` (build/handoff/) | 015a355 layout | `make check-views`: every port within 0.77 ps of flat, both modes at SS, TT and FF (runs/views.rst); the views agree in the release run at 05e246a (runs/release.rst) |
-| integration notes | doc/integration.rst | ebd7b61, with the line on the SPEF's single corner added after the release run | measured on the 015a355 layout, as each figure there says |
-| sign-off record | runs/signoff_whole.rst, runs/signoff.csv | 015a355 | SIGNOFF PASS, 29 checks, nothing pending |
+| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at 3ce718d (cell counts of the netlist of df05bd4), with the ingress register, reset edges and register gaps at 02e86b1 | a document; the model's tests and the testbench hold the design to it |
+| reference model | model/ | df05bd4 (line-rate cases added to the case generator) | its 37 tests in `make ci`, CI from a clean checkout of 7c6c914 |
+| testbench | tb/, tests/cases/ | df05bd4 (line-rate cases in `throughput`) | sign-off's bench at 3ce718d: twelve runs, passed (the run's coverage check ended), passed (the run's mutant check ended) (runs/signoff_batch_end.rst) |
+| fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in `make signoff` at 3ce718d: cells start at 56.50% |
+| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | 3ce718d (layout inputs last changed at 5f9ab9d) | `make signoff` from an empty build folder, layout in 12 min 0 s (runs/signoff_batch_end.rst) |
+| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png | 3ce718d layout | `make check-ir`, the `peak` case at 1.25 times with bumps at 50 um: VDD 2.07%, VSS 2.39% (doc/ir_check.rst) |
+| power at zero, quarter and full load | doc/power_check.rst | 3ce718d layout | `make check-power` from testbench activity: 3.9% and 32.2% of 109.3 mW, peak 136.9 mW |
+| scan simulation on the final netlist | `make check-scan-shift` | 3ce718d layout | 32 chains of 1,598 to 1,599 flops, none differs |
+| memory BIST simulation on the final netlist | `make check-bist-netlist` | 3ce718d layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found |
+| hand-off views | `make handoff` (build/handoff/) | 3ce718d layout | `make check-views`: every port within 0.80 ps of flat, both modes at SS, TT and FF |
+| integration notes | doc/integration.rst | the commit of this README | measured on the 3ce718d layout, as each figure there says, a few on the 015a355 layout |
+| sign-off record | runs/signoff_batch_end.rst, runs/signoff.csv | 3ce718d | open: the run had not ended when this README was written |
+| sign-off record of release 1.0 | runs/signoff_whole.rst | 015a355 | SIGNOFF PASS, 29 checks, nothing pending |
 | release sign-off | runs/release.rst | 05e246a (`v1.0`) | `make signoff RELEASE=1` from a clean checkout: SIGNOFF PASS, 30 checks, figures as recorded; own checks and their tests passed |
 
 ## What is open
@@ -107,24 +107,33 @@ Known weaknesses, none of them on the pending list:
   The specification derives both bounds, but the 9% that the landing stage's wait behind a full
   bucket costs was counted in simulation, not derived, so the floor sits between the one- and
   two-compaction bounds rather than at the highest share.
-* Three mutants of the control draw survive (99, 100 and 101), each for a reason given in
-  runs/mutants.rst; no legal test within the bench's time shows them.
+* Two mutants of the control draw survive at df05bd4, 99 (the reset term of a queue entry's clock
+  gate) and 100 (a carry of an event counter), for the reasons that runs/mutants.rst gives; no legal
+  test within the bench's time shows them.
 * The Liberty views leave the block's derates out of their clock-to-output and clock tree arcs, as
   the layout flow's view writer makes them, so the chip must derate each instance by 5% to time it as
   sign-off did, and the LEF's size is the L's bounding box, with the notch free of obstructions but
   inside the box (doc/integration.rst).
 * The hand-off has one SPEF for the three corners, not one per corner: the layout flow extracts
   with the kit's single set of wire resistance and capacitance, and sign-off read the same wire
-  capacitance, 293.2 pF, at SS, TT and FF (release run). A chip that derates wires by corner must
-  do so itself.
+  capacitance, (not yet read) pF, at SS, TT and FF (signoff_batch_end). A chip that derates wires by
+  corner must do so itself.
 * The macros have typical timing views and estimated power only, so every figure through them is an
   estimate.
 * The own power and IR checks and the hand-off views were first run on a clone of the same layout
-  (byte-identical DEF); the figures in doc/power_check.rst, doc/ir_check.rst and runs/views.rst are
-  from that clone, and `make signoff` at 015a355 gave the same figures.
+  (byte-identical DEF); the figures in doc/power_check.rst and doc/ir_check.rst are from that clone,
+  and `make signoff` at 3ce718d gave the same figures. runs/views.rst still describes the views of
+  the 015a355 layout; the views of this layout were checked by `make check-views` only.
+* The IR margin is smaller with the bumps at 50 um: the block takes about 70% (VDD) and 80% (VSS) of
+  the 3% budget at 1.25 times peak, in the south-east arm, where the nearest bumps of each rail stand
+  50 to 80 um away. M8 and M9 are already near the kit's widest straps.
+* The timing repair now prices area low (tools/repair_settings.tcl), and the routed layout has 21.0%
+  SLVT cells against the limit of 25%, from 10.7% on the 015a355 layout.
+* In the first `make signoff` at 7c6c914 the sign-off run was killed for memory while CI and the own
+  checks of a clone ran beside it; it was run again alone (runs/signoff_batch_end.rst).
 * The flow's own timing of the shift mode reads the AXI4-Lite input paths several ps more generously
   than sign-off (runs/hold_modes.rst), so their hold margin rests on the general 12 ps target.
-* Hold at FF is met by 9.5 ps in the block alone. The block was not timed flat inside a top here,
+* Hold at FF is met by open (sign-off run not ended; +12.1 ps by the layout flow's extraction) ps in the block alone. The block was not timed flat inside a top here,
   so the chip should time its instances flat, with both netlists and SPEF, before tape-out.
 
 ## RTL freeze and outline
@@ -132,8 +141,11 @@ Known weaknesses, none of them on the pending list:
 The RTL was frozen at commit 31bd0c4, with the outline fixed at 1,014 rows. Two RTL changes followed,
 each with its reason: 46e20b3 clears the vertex-table wrappers' BIST mismatch flags in reset (the
 BIST simulation of the routed netlist read mbist_fail unknown), and 40bcb1d splits the gain lanes'
-products into nibbles (the routed design missed 714 ps by 69 ps on them, runs/route_freeze.rst). Any
-further RTL change needs a reason from a report, a review or a failing test.
+products into nibbles (the routed design missed 714 ps by 69 ps on them, runs/route_freeze.rst). A
+third, df05bd4, after release 1.0, lets batch ends and last pieces cost the gain stage no cycle (the
+new line-rate cases of the testbench failed on the RTL before it, runs/batch_end.rst); it adds 349
+cells and starts the cells at 56.50%, inside 56% +/- 0.5. Any further RTL change needs a reason from
+a report, a review or a failing test.
 
 Those changes added about 2,300 cells, and the floorplan check then read the cells starting at 56.52%
 of the frozen outline, outside 56% +/- 0.5. The outline was therefore changed after freeze, at commit
@@ -166,12 +178,13 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 25 minutes on 4 threads from clean checkouts of commits ebd7b61 and 6175c24,
-and 27 min 30 s and 22 min 3 s from clean checkouts of 05e246a and 40e5a24, with an empty HOME. `make signoff` runs outside CI and alone: at commit 015a355 it took 10 min 47 s
-to rebuild the layout from an empty build folder, 2 h 42 min for the sign-off run on 12 cores
-(`SIGNOFF_CORES`), and about 35 minutes for the own checks and their tests; an earlier whole run
-peaked at 39.6 GB of memory. With `RELEASE=1` at commit 05e246a the three parts took 10 min 58 s,
-2 h 44 min 55 s and 26 min 30 s (runs/release.rst).
+committed files. `make ci` took 22 to 28 minutes on 4 threads from clean checkouts of earlier
+commits, and 30 min 15 s from a clean checkout of 7c6c914 with an empty HOME, while a sign-off run
+and own checks shared the machine. `make signoff` runs outside CI and alone: at commit 7c6c914 it
+took 12 min 0 s to rebuild the layout from an empty build folder and about 41 minutes for the own
+checks and their tests, and the sign-off run at 3ce718d, alone, took an unknown time, since it had not ended when this was written on 12 cores
+(`SIGNOFF_CORES`); earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run beside
+one.
 
 ## Layout of the repository
 

@@ -32,7 +32,7 @@ check-views`` holds them to the layout. ``MANIFEST`` there lists their SHA-256 s
    * - ``sra.spef``
      - parasitics extracted by the layout flow from the routed wires, one extraction for all corners,
        since the kit's extraction rules have one corner; sign-off read the same wire capacitance,
-       (not yet read) pF, at SS, TT and FF (runs/signoff_batch_end.rst). A chip that derates wires by
+       the same at SS, TT and FF (293.2 pF on the 015a355 layout; not yet read for this one) (runs/signoff_batch_end.rst). A chip that derates wires by
        corner applies that itself
    * - ``sra_func.sdc``, ``sra_shift.sdc``
      - the block's constraints of each mode, with the port delays below, which take the mean clock
@@ -430,7 +430,7 @@ Checks and their limits
      - ``make check-views check-views-test``
    * - timing of the layout
      - setup +7.9 ps at SS, hold +12.1 ps at FF in both modes, by the layout flow's extraction.
-       Sign-off's timing check read (open) ps of setup at SS and (open) ps of hold at FF.
+       Sign-off's timing check read +6.0 ps of setup at SS and +11.0 ps of hold at FF.
      - the layout flow's final report, and runs/signoff_batch_end.rst
    * - notch free
      - nothing of the block in the notch, pass. Failed as required on a cell and on a wire moved

@@ -261,9 +261,9 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - commit 7e0954a with the new mesh in the working tree
    * - signoff_batch_end (signoff_batch_end.rst)
      - whole sign-off run of the layout with the repair settings, and the own checks
-     - +7.9 (flow), open (sign-off)
+     - +7.9 (flow), +6.0 (sign-off)
      - 0
-     - open (sign-off run not ended; +12.1 ps by the layout flow's extraction) (sign-off, FF)
+     - 11.0 (sign-off, FF)
      - 0
      - 0 router markers
      - 56.50% starting utilization, 233,658 cells

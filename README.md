@@ -14,8 +14,10 @@ the north-east corner.
 
 ## Targets and results
 
-Sign-off figures come from the whole sign-off run at commit 3ce718d, which had not ended when this
-README was written, so its rows read open; its first eleven checks passed. It read the layout that `make signoff` had rebuilt
+Sign-off figures come from the whole sign-off run at commit 3ce718d (runs/signoff_batch_end.rst).
+When this README was written it had passed 21 checks, among them slack, corners, DRC, LVS, power and
+IR, but its timing audits, routing, faults, goals and record checks and its verdict were still to
+come, so the block is not yet signed off; its figures below are read from its slack and IR reports. It read the layout that `make signoff` had rebuilt
 from an empty build folder at 7c6c914, since 3ce718d changed only documents and a script that no
 stage reads. Figures of the project's own checks come from that `make signoff`, which ran every own
 check and the tests of those checks on the same build, unless the last column names another run.
@@ -26,8 +28,8 @@ area lower (e020b8e, 4a82452); runs/batch_end.rst gives the cause, fix and trial
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | open | signoff_batch_end |
-| hold, SS and FF, both modes | met | open | signoff_batch_end |
+| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +6.0 ps setup (func, SS), +126.0 TT, +180.9 FF | signoff_batch_end |
+| hold, SS and FF, both modes | met | +28.0 ps SS; +11.0 ps FF (func), +11.0 ps FF (shift) | signoff_batch_end |
 | core clock and hold, flow's own extraction | met | +7.9 ps setup SS, +27.9 / +12.1 ps hold SS / FF, both modes | `make route-gate` |
 | global routing overflow, router markers | none | 0 gcell edges over capacity, 0 markers | `make route-gate`, signoff_batch_end |
 | sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
@@ -43,13 +45,13 @@ area lower (e020b8e, 4a82452); runs/batch_end.rst gives the cause, fix and trial
 | no SRAM enabled while idle | none | 0 of 20 macros clocked or enabled | `make check-power` |
 | peak standard-cell power | no budget | 136.9 mW, 1.253 times full load | `make check-power` |
 | static IR drop at 1.25 x peak load, bumps at 50 um | 3% per rail | VDD 2.07%, VSS 2.39% | `make check-ir` |
-| static IR drop at peak load, sign-off | 2.4% per rail | open (run not ended) | signoff_batch_end |
-| power over the peak run, sign-off | reported | open (run not ended) | signoff_batch_end |
-| DRC, kit deck | no class of error beyond a stock block's | open (run not ended) | signoff_batch_end |
-| coverage | 90% of lines and branches | passed (the run's coverage check ended) | signoff_batch_end, and CI |
-| mutants caught | 26 of 30, 14 of 20 | passed (the run's mutant check ended) | signoff_batch_end, and CI |
+| static IR drop at peak load, sign-off | 2.4% per rail | VDD 12.4 mV (1.77%), VSS 14.5 mV (2.07%) | signoff_batch_end |
+| power over the peak run, sign-off | reported | open (the run had not ended) | signoff_batch_end |
+| DRC, kit deck | no class of error beyond a stock block's | 0 judged markers in 208 of 1,036 windows | signoff_batch_end |
+| coverage | 90% of lines and branches | 100% of lines and 99.4% of branches | signoff_batch_end, and CI |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff_batch_end, and CI |
 | cells | about 85,000 (estimate) | 183,008 synthesized, 233,658 placed and routed; by unit in doc/plan.rst | signoff_batch_end; `scripts/unit_sizes.py` |
-| die area, notch counted | at most 101,000 um2 (locked goal) | 100,143 (the fixed outline; sign-off's figure open) um2 | signoff_batch_end |
+| die area, notch counted | at most 101,000 um2 (locked goal) | 100,143 um2 | signoff_batch_end |
 | hand-off views against the routed layout | every port's slack as flat | within 0.80 ps, both modes at SS, TT and FF | `make check-views` |
 | nothing of the block in the notch | none | 0 shapes | `make check-notch` |
 
@@ -86,7 +88,7 @@ open", none of which is on the pending list.
 |---|---|---|---|
 | specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at 3ce718d (cell counts of the netlist of df05bd4), with the ingress register, reset edges and register gaps at 02e86b1 | a document; the model's tests and the testbench hold the design to it |
 | reference model | model/ | df05bd4 (line-rate cases added to the case generator) | its 37 tests in `make ci`, CI from a clean checkout of 7c6c914 |
-| testbench | tb/, tests/cases/ | df05bd4 (line-rate cases in `throughput`) | sign-off's bench at 3ce718d: twelve runs, passed (the run's coverage check ended), passed (the run's mutant check ended) (runs/signoff_batch_end.rst) |
+| testbench | tb/, tests/cases/ | df05bd4 (line-rate cases in `throughput`) | sign-off's bench at 3ce718d: twelve runs, 100% of lines and 99.4% of branches, 30 of 30, 18 of 20 (runs/signoff_batch_end.rst) |
 | fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in `make signoff` at 3ce718d: cells start at 56.50% |
 | database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | 3ce718d (layout inputs last changed at 5f9ab9d) | `make signoff` from an empty build folder, layout in 12 min 0 s (runs/signoff_batch_end.rst) |
 | full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png | 3ce718d layout | `make check-ir`, the `peak` case at 1.25 times with bumps at 50 um: VDD 2.07%, VSS 2.39% (doc/ir_check.rst) |
@@ -95,7 +97,7 @@ open", none of which is on the pending list.
 | memory BIST simulation on the final netlist | `make check-bist-netlist` | 3ce718d layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found |
 | hand-off views | `make handoff` (build/handoff/) | 3ce718d layout | `make check-views`: every port within 0.80 ps of flat, both modes at SS, TT and FF |
 | integration notes | doc/integration.rst | the commit of this README | measured on the 3ce718d layout, as each figure there says, a few on the 015a355 layout |
-| sign-off record | runs/signoff_batch_end.rst, runs/signoff.csv | 3ce718d | open: the run had not ended when this README was written |
+| sign-off record | runs/signoff_batch_end.rst, runs/signoff.csv | 3ce718d | open: 21 checks passed, the run had not ended |
 | sign-off record of release 1.0 | runs/signoff_whole.rst | 015a355 | SIGNOFF PASS, 29 checks, nothing pending |
 | release sign-off | runs/release.rst | 05e246a (`v1.0`) | `make signoff RELEASE=1` from a clean checkout: SIGNOFF PASS, 30 checks, figures as recorded; own checks and their tests passed |
 
@@ -116,7 +118,7 @@ Known weaknesses, none of them on the pending list:
   inside the box (doc/integration.rst).
 * The hand-off has one SPEF for the three corners, not one per corner: the layout flow extracts
   with the kit's single set of wire resistance and capacitance, and sign-off read the same wire
-  capacitance, (not yet read) pF, at SS, TT and FF (signoff_batch_end). A chip that derates wires by
+  capacitance, the same at SS, TT and FF (293.2 pF on the 015a355 layout; not yet read for this one) (signoff_batch_end). A chip that derates wires by
   corner must do so itself.
 * The macros have typical timing views and estimated power only, so every figure through them is an
   estimate.
@@ -133,7 +135,7 @@ Known weaknesses, none of them on the pending list:
   checks of a clone ran beside it; it was run again alone (runs/signoff_batch_end.rst).
 * The flow's own timing of the shift mode reads the AXI4-Lite input paths several ps more generously
   than sign-off (runs/hold_modes.rst), so their hold margin rests on the general 12 ps target.
-* Hold at FF is met by open (sign-off run not ended; +12.1 ps by the layout flow's extraction) ps in the block alone. The block was not timed flat inside a top here,
+* Hold at FF is met by 11.0 ps in the block alone. The block was not timed flat inside a top here,
   so the chip should time its instances flat, with both netlists and SPEF, before tape-out.
 
 ## RTL freeze and outline
@@ -182,7 +184,7 @@ committed files. `make ci` took 22 to 28 minutes on 4 threads from clean checkou
 commits, and 30 min 15 s from a clean checkout of 7c6c914 with an empty HOME, while a sign-off run
 and own checks shared the machine. `make signoff` runs outside CI and alone: at commit 7c6c914 it
 took 12 min 0 s to rebuild the layout from an empty build folder and about 41 minutes for the own
-checks and their tests, and the sign-off run at 3ce718d, alone, took an unknown time, since it had not ended when this was written on 12 cores
+checks and their tests, and the sign-off run at 3ce718d, alone, took more than 2 h 40 min (it had not ended when this was written) on 12 cores
 (`SIGNOFF_CORES`); earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run beside
 one.
 

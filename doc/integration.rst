@@ -32,7 +32,7 @@ check-views`` holds them to the layout. ``MANIFEST`` there lists their SHA-256 s
    * - ``sra.spef``
      - parasitics extracted by the layout flow from the routed wires, one extraction for all corners,
        since the kit's extraction rules have one corner; sign-off read the same wire capacitance,
-       the same at SS, TT and FF (293.2 pF on the 015a355 layout; not yet read for this one) (runs/signoff_batch_end.rst). A chip that derates wires by
+       the same at SS, TT and FF (293.2 pF on the 015a355 layout; the figure was not read for this one). A chip that derates wires by
        corner applies that itself
    * - ``sra_func.sdc``, ``sra_shift.sdc``
      - the block's constraints of each mode, with the port delays below, which take the mean clock

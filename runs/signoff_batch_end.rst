@@ -19,8 +19,9 @@ nothing in the notch; every test of a check caught its fault.
 
 ``signoff run signoff/sra.toml -j 12 --out build/signoff/sra --record`` was then started again
 alone, at 21:25:22, on the tree of commit 3ce718d, which differs from 7c6c914 only in documents and
-``scripts/unit_sizes.py``. At 00:01 the run had passed 21 checks and was still in its timing audits, with routing, faults,
-goals and record to follow:
+``scripts/unit_sizes.py``. The run ended at 00:22:38 with exit 0, 2 h 57 min, and ``SIGNOFF PASS sra: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record``. Its audits passed at 9,503 s, routing at
+10,443 s, goals and faults (both planted faults caught) after. The first checks:
 
 .. code-block:: text
 
@@ -82,3 +83,7 @@ What the run leaves out, from its notes so far: the macros' timing and power com
 and estimates, one set of RC rules serves every corner, glitch power is not counted, LVS traced the
 GDS's metal to the cells' pins without extracting devices, and the rtl and equiv checks compared only
 with scan_en low and not the scan outputs.
+
+Over the ``peak`` run's windows the power is 206.0 mW at TT with the macros' estimates. The record
+check wrote 28 figures to runs/signoff.csv (setup +5.967 ps, hold +11.002 ps, 183,008 synthesized
+cells, die 100,142.8 um2, 1,871,614 um of wire).

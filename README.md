@@ -14,10 +14,8 @@ the north-east corner.
 
 ## Targets and results
 
-Sign-off figures come from the whole sign-off run at commit 3ce718d (runs/signoff_batch_end.rst).
-When this README was written it had passed 21 checks, among them slack, corners, DRC, LVS, power and
-IR, but its timing audits, routing, faults, goals and record checks and its verdict were still to
-come, so the block is not yet signed off; its figures below are read from its slack and IR reports. It read the layout that `make signoff` had rebuilt
+Sign-off figures come from the whole sign-off run at commit 3ce718d, which ended SIGNOFF PASS with 29
+checks and nothing pending (runs/signoff_batch_end.rst, runs/signoff.csv). It read the layout that `make signoff` had rebuilt
 from an empty build folder at 7c6c914, since 3ce718d changed only documents and a script that no
 stage reads. Figures of the project's own checks come from that `make signoff`, which ran every own
 check and the tests of those checks on the same build, unless the last column names another run.
@@ -46,7 +44,7 @@ area lower (e020b8e, 4a82452); runs/batch_end.rst gives the cause, fix and trial
 | peak standard-cell power | no budget | 136.9 mW, 1.253 times full load | `make check-power` |
 | static IR drop at 1.25 x peak load, bumps at 50 um | 3% per rail | VDD 2.07%, VSS 2.39% | `make check-ir` |
 | static IR drop at peak load, sign-off | 2.4% per rail | VDD 12.4 mV (1.77%), VSS 14.5 mV (2.07%) | signoff_batch_end |
-| power over the peak run, sign-off | reported | open (the run had not ended) | signoff_batch_end |
+| power over the peak run, sign-off | reported | 206.0 mW at TT, with the macros' estimates | signoff_batch_end |
 | DRC, kit deck | no class of error beyond a stock block's | 0 judged markers in 208 of 1,036 windows | signoff_batch_end |
 | coverage | 90% of lines and branches | 100% of lines and 99.4% of branches | signoff_batch_end, and CI |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff_batch_end, and CI |
@@ -97,7 +95,7 @@ open", none of which is on the pending list.
 | memory BIST simulation on the final netlist | `make check-bist-netlist` | 3ce718d layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found |
 | hand-off views | `make handoff` (build/handoff/) | 3ce718d layout | `make check-views`: every port within 0.80 ps of flat, both modes at SS, TT and FF |
 | integration notes | doc/integration.rst | the commit of this README | measured on the 3ce718d layout, as each figure there says, a few on the 015a355 layout |
-| sign-off record | runs/signoff_batch_end.rst, runs/signoff.csv | 3ce718d | open: 21 checks passed, the run had not ended |
+| sign-off record | runs/signoff_batch_end.rst, runs/signoff.csv | 3ce718d | SIGNOFF PASS, 29 checks, nothing pending |
 | sign-off record of release 1.0 | runs/signoff_whole.rst | 015a355 | SIGNOFF PASS, 29 checks, nothing pending |
 | release sign-off | runs/release.rst | 05e246a (`v1.0`) | `make signoff RELEASE=1` from a clean checkout: SIGNOFF PASS, 30 checks, figures as recorded; own checks and their tests passed |
 
@@ -118,7 +116,7 @@ Known weaknesses, none of them on the pending list:
   inside the box (doc/integration.rst).
 * The hand-off has one SPEF for the three corners, not one per corner: the layout flow extracts
   with the kit's single set of wire resistance and capacitance, and sign-off read the same wire
-  capacitance, the same at SS, TT and FF (293.2 pF on the 015a355 layout; not yet read for this one) (signoff_batch_end). A chip that derates wires by
+  capacitance at SS, TT and FF (293.2 pF on the 015a355 layout; the figure was not read for this one). A chip that derates wires by
   corner must do so itself.
 * The macros have typical timing views and estimated power only, so every figure through them is an
   estimate.
@@ -184,7 +182,7 @@ committed files. `make ci` took 22 to 28 minutes on 4 threads from clean checkou
 commits, and 30 min 15 s from a clean checkout of 7c6c914 with an empty HOME, while a sign-off run
 and own checks shared the machine. `make signoff` runs outside CI and alone: at commit 7c6c914 it
 took 12 min 0 s to rebuild the layout from an empty build folder and about 41 minutes for the own
-checks and their tests, and the sign-off run at 3ce718d, alone, took more than 2 h 40 min (it had not ended when this was written) on 12 cores
+checks and their tests, and the sign-off run at 3ce718d, alone, took 2 h 57 min on 12 cores
 (`SIGNOFF_CORES`); earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run beside
 one.
 

@@ -280,8 +280,8 @@ Where two requests meet on one resource, the outcome is as below.
      - Outcome
    * - candidate queue
      - candidates of a reduced chunk and a release to the gain lanes in one cycle
-     - both happen. The queue stalls the sorter when fewer than 32 entries are free, so it never
-       overflows.
+     - both happen. The queue stalls the sorter when fewer than 32 entries are free, counted after
+       the releases of the cycle before, so it never overflows.
    * - vertex-table bank
      - two candidates of different slots in one bank
      - the second goes in the next group. Candidates of one slot share a read.
@@ -291,7 +291,9 @@ Where two requests meet on one resource, the outcome is as below.
        falls. It leaves once every result of batch b has left.
    * - vertex-table macro
      - a descriptor write and a gain-lane read in one cycle
-     - the read goes first, and the write waits a cycle.
+     - the read goes first, and the write waits in one of the descriptor ingress's two write
+       registers. The next beat goes to the other, and the two are written in one cycle once
+       neither bank is read, so the table keeps up with one descriptor a cycle.
    * - vertex-table buffer
      - records of the expected batch before their descriptors
      - the beat waits in the input's ingress register, which takes two beats before ``rec_tready``

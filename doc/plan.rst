@@ -132,9 +132,12 @@ descriptors carry no slot number and the tail of a batch begun before the reset 
 first slots.
 
 The throughput target holds for batches of 64 vertices or more. A batch needs its table buffer until
-its last result has left. With ``res_tready`` high and no spilled vertex, that is 28 to 30 cycles
-after its last record beat (testbench ``throughput``, all five cases), so shorter batches at line rate
-wait for descriptors.
+its last result has left. With ``res_tready`` high and no spilled vertex, that is at most 31 cycles
+after its last record beat for traffic within the throughput target, so shorter batches at line rate
+wait for descriptors. The bound is measured, not derived: testbench ``throughput`` reads 28 to 31
+cycles over all seven of its runs (the degrees 1 to 15 case, and the cases ``line_64``, ``line_1024``
+and ``line_mixed``, each with the descriptors two batches ahead and with both streams started
+together) and fails above 31.
 
 A spilled vertex may overflow far below 2,048 pairs when its communities crowd into one bucket. For
 example, 16 distinct communities c = 129k (k = 0 to 15) all hash to bucket 0, so a vertex of degree 17
@@ -157,7 +160,8 @@ Data flow and units
      - skid register on the record stream, batch check and discard, descriptor wait
    * - descriptor ingress
      - ``desc_ingress``
-     - skid register on the descriptor stream, T' and table write to the free buffer
+     - skid register on the descriptor stream, T' and table write to the free buffer through two
+       write registers, which make up a write that a gain-lane read held back
    * - vertex table
      - ``vertex_table``
      - sixteen ``sram_128x64``, buffer = batch parity, bank = slot[2:0], address = slot[9:3]

@@ -9,7 +9,8 @@ set channel 6.0
 # apart, which the router flags as M4 spacing at every joint, and a 1 um gap overflowed global routing
 set back_gap 3.0
 set halo $::env(MACRO_ROWS_HALO_X)
-set mouth 4.0
+# reach of the soft blockage at each open end of a pin channel
+set mouth 6.0
 set site 0.054
 set pitch_y 2.16
 

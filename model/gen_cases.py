@@ -217,6 +217,53 @@ def case_line(name, seed, vertices, batches, degrees):
     return case
 
 
+def case_line_mixed(name, seed, batches, smallest, largest):
+    # every record names a community of its own and the degrees vary: slot 2i draws d from 1 to 15
+    # and slot 2i + 1 takes 16 - d, so that every stretch of a batch averages eight records a vertex
+    case = Case(name, seed, f"{batches} batches of {smallest} to {largest} vertices, degrees 1 to 15 in pairs "
+                "that sum to 16, every record towards a community of its own")
+    rng = case.rng
+    for _ in range(batches):
+        vertices = rng.randint(smallest, largest)
+        degrees = []
+        for _ in range(vertices // 2):
+            degree = rng.randint(1, 15)
+            degrees += [degree, 16 - degree]
+        if vertices % 2:
+            degrees.append(rng.randint(1, 15))
+            while sum(degrees) < 8 * vertices:
+                slot = rng.randrange(vertices)
+                if degrees[slot] < 15:
+                    degrees[slot] += 1
+        batch = case.batch(vertices)
+        for slot, degree in enumerate(degrees):
+            neighbours = [(case.fresh_community(), case.weight()) for _ in range(degree)]
+            for community, _ in neighbours:
+                case.total(community)
+            batch.set(slot, case.descriptor(case.fresh_community(), neighbours), neighbours)
+    return case
+
+
+def case_bank_stall():
+    # in each batch only the slots of one table bank have records, eight each, so every group of the
+    # gain stage reads that bank, and each vertex is one record beat. The last vertex with records is
+    # the batch's last slot but one, whose descriptor is written just before the batch's last.
+    case = Case("bank_stall", 17, "16 batches of 250 to 257 vertices, records only in the slots of one table "
+                "bank a batch, eight a vertex, each towards a community of its own, the last of them in the "
+                "batch's last slot but one")
+    rng = case.rng
+    for _ in range(16):
+        bank = rng.randrange(8)
+        size = 250 + bank
+        batch = case.batch(size)
+        for slot in range(size):
+            neighbours = [(case.fresh_community(), case.weight()) for _ in range(8 if slot % 8 == bank else 0)]
+            for community, _ in neighbours:
+                case.total(community)
+            batch.set(slot, case.descriptor(case.fresh_community(), neighbours), neighbours)
+    return case
+
+
 def fill(case, batch, skip=(), empty=0.1, spill=0.0, top=16):
     rng = case.rng
     for slot in range(len(batch)):
@@ -624,6 +671,8 @@ CASE_BUILDERS = {
     "throughput": case_throughput,
     "line_64": lambda: case_line("line_64", 14, 64, 24, (9, 8)),
     "line_1024": lambda: case_line("line_1024", 15, 1024, 4, (8,)),
+    "line_mixed": lambda: case_line_mixed("line_mixed", 16, 24, 64, 263),
+    "bank_stall": case_bank_stall,
     "peak": case_peak,
     "spill_few": case_spill_few,
     "spill_capacity": case_spill_capacity,

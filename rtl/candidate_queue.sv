@@ -396,8 +396,7 @@ module candidate_queue #(
     assign released[bank] = ~stall & ~|(stop & upto);
   end
 
-  // queue state; the count takes writes and releases a cycle late, and queue_full adds the writes
-  // back, so that only the late releases overstate it
+  // queue state; the count takes writes and releases a cycle late, and held adds both back
   logic                  any_released;
   logic                  all_released;
   logic [BANKS-1:0]      next_head;
@@ -475,7 +474,9 @@ module candidate_queue #(
     end
   end
 
-  assign queue_full = count + COUNT_BITS'(written_before) > COUNT_BITS'(DEPTH - 2 * LANES);
+  // the stall is registered, so two more chunks can land after the decision: the queue stalls when
+  // the entries it holds now, not counting those released in the cycle before, leave less room
+  assign queue_full = held > COUNT_BITS'(DEPTH - 2 * LANES);
 
   // group register, bank order, with the bank of its first entry; the gates open for
   // every valid head entry, so that they do not wait for the release decision

@@ -12,11 +12,11 @@ module desc_ingress (
   input  logic         bist_hold,
   input  logic         record_waiting,
   input  logic         bist_clear,
-  output logic         write_valid,
-  output logic         write_parity,
-  output logic [9:0]   write_slot,
-  output logic [63:0]  write_entry,
-  input  logic         write_ready,
+  output logic [1:0]   write_valid,
+  output logic [1:0]   write_parity,
+  output logic [19:0]  write_slot,
+  output logic [127:0] write_entry,
+  input  logic [1:0]   write_ready,
   output logic [15:0]  table_batch,
   output logic [1:0]   table_busy,
   output logic [21:0]  table_count,
@@ -94,7 +94,6 @@ module desc_ingress (
   logic        buffer_open;
   logic        request;
   logic        issue;
-  logic        write_go;
   logic        discard;
   logic        consume;
   logic [7:0]  batch_of_parity;
@@ -107,37 +106,64 @@ module desc_ingress (
   assign slot_of_parity = expected_parity ? table_count[20:11] : table_count[9:0];
   assign buffer_open = ~table_busy[expected_parity] | (batch_of_parity == expected & ~table_complete[expected_parity]);
 
+  // two write registers, taken in turn, so that with both full the next one to take a beat holds the
+  // older; they are written in order: the younger goes only with the older or after it. A write that
+  // a gain-stage read of its bank holds back is made up when both registers go in one cycle.
+  logic [1:0]      write_go;
+  logic [1:0]      write_free;
+  logic            write_turn;
+  logic [1:0]      pending;
+
+  for (genvar side = 0; side < 2; side++) begin : goes
+    assign write_go[side] = write_valid[side] & write_ready[side]
+                          & (~write_valid[1-side] | write_turn == 1'(side) | write_ready[1-side]);
+    assign write_free[side] = ~write_valid[side] | write_go[side];
+    assign pending[side] = write_valid[side] & write_parity[side] == expected_parity;
+  end
+
+  // a beat still in a write register is counted in the status only once it is written
+  assign slot = slot_of_parity + 10'(pending[0]) + 10'(pending[1]);
+
   assign request = head_valid & in_sequence & buffer_open;
-  assign issue = request & (~write_valid | write_ready);
-  assign write_go = write_valid & write_ready;
+  assign issue = request & write_free[write_turn];
   assign discard = head_valid & ~in_sequence;
   assign consume = issue | discard;
 
-  // a beat still in the write register is counted in the status only once it is written
-  assign slot = slot_of_parity + 10'(write_valid & write_parity == expected_parity);
-
-  // write register
   // the table's write grant follows the gain-stage reads late in the cycle, so it selects
-  // at the register inputs and the gate opens on the request alone
-  logic       write_clock;
-  logic       write_last;
-  logic [7:0] write_batch;
+  // at the register inputs and the gates open on the request alone
+  logic [1:0]      write_last;
+  logic [1:0][7:0] write_batch;
 
-  clock_gate u_write_gate (
-    .clk      (clk),
-    .enable   (request | reset),
-    .scan_en  (scan_en),
-    .gated_clk(write_clock)
-  );
+  for (genvar side = 0; side < 2; side++) begin : write_registers
+    logic        write_clock;
+    logic        parity_here;
+    logic [9:0]  slot_here;
+    logic [63:0] entry_here;
+    logic        last_here;
+    logic [7:0]  batch_here;
 
-  always_ff @(posedge write_clock)
-    if (issue) begin
-      write_parity <= expected_parity;
-      write_slot <= slot;
-      write_entry <= {head_vertex, stay_total};
-      write_last <= head_last;
-      write_batch <= expected;
-    end
+    clock_gate u_write_gate (
+      .clk      (clk),
+      .enable   ((request & write_turn == 1'(side)) | reset),
+      .scan_en  (scan_en),
+      .gated_clk(write_clock)
+    );
+
+    always_ff @(posedge write_clock)
+      if (issue & write_turn == 1'(side)) begin
+        parity_here <= expected_parity;
+        slot_here <= slot;
+        entry_here <= {head_vertex, stay_total};
+        last_here <= head_last;
+        batch_here <= expected;
+      end
+
+    assign write_parity[side] = parity_here;
+    assign write_slot[side*10 +: 10] = slot_here;
+    assign write_entry[side*64 +: 64] = entry_here;
+    assign write_last[side] = last_here;
+    assign write_batch[side] = batch_here;
+  end
 
   // batch count at the port
   // under bist_hold the port closes once it is between batches. a taken beat counts in the
@@ -156,7 +182,7 @@ module desc_ingress (
 
   // control
   logic [1:0] held_next;
-  logic       write_valid_next;
+  logic [1:0] write_valid_next;
   logic       ready_next;
 
   for (genvar entry = 0; entry < 2; entry++) begin : helds
@@ -164,13 +190,16 @@ module desc_ingress (
                             | (accept & write_pointer == 1'(entry));
   end
 
-  assign write_valid_next = issue | (write_valid & ~write_ready);
+  for (genvar side = 0; side < 2; side++) begin : write_valids
+    assign write_valid_next[side] = (issue & write_turn == 1'(side)) | (write_valid[side] & ~write_go[side]);
+  end
+
   assign ready_next = ~(&held_next) & ~(bist_hold & accept) & ~(bist_hold & ~record_waiting & ~port_in_batch);
 
   logic control_clock;
   logic control_active;
 
-  assign control_active = desc_tvalid | (|held) | ~desc_tready | write_valid | bist_hold | bist_clear | early
+  assign control_active = desc_tvalid | (|held) | ~desc_tready | (|write_valid) | bist_hold | bist_clear | early
                         | desc_discard;
 
   clock_gate u_control_gate (
@@ -185,7 +214,8 @@ module desc_ingress (
       held <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      write_valid <= 1'b0;
+      write_valid <= '0;
+      write_turn <= 1'b0;
       early <= 1'b0;
       desc_discard <= 1'b0;
     end else begin
@@ -193,6 +223,7 @@ module desc_ingress (
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ consume;
       write_valid <= write_valid_next;
+      write_turn <= write_turn ^ issue;
       early <= accept;
       desc_discard <= discard;
     end
@@ -216,10 +247,11 @@ module desc_ingress (
     end
   end
 
-  // table status per buffer; the gate opens while the write register holds a beat of the
-  // buffer, the grant picks the update
+  // table status per buffer; the gate opens while a write register holds a beat of the
+  // buffer, the grants pick the update. Two beats written together in one buffer are of one batch.
   for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
     logic        requested;
+    logic [1:0]  written_side;
     logic        written;
     logic        freed;
     logic        status_clock;
@@ -228,8 +260,9 @@ module desc_ingress (
     logic        complete_here;
     logic [7:0]  batch_here;
 
-    assign requested = write_valid & write_parity == 1'(buffer);
-    assign written = write_go & write_parity == 1'(buffer);
+    assign requested = |(write_valid & ~(write_parity ^ {2{1'(buffer)}}));
+    assign written_side = write_go & ~(write_parity ^ {2{1'(buffer)}});
+    assign written = |written_side;
     assign freed = bist_clear | (batch_done & batch_done_parity == 1'(buffer));
 
     clock_gate u_status_gate (
@@ -246,14 +279,14 @@ module desc_ingress (
         complete_here <= 1'b0;
       end else if (written) begin
         busy_here <= 1'b1;
-        count_here <= count_here + 11'd1;
-        complete_here <= write_last;
+        count_here <= count_here + 11'(written_side[0]) + 11'(written_side[1]);
+        complete_here <= |(written_side & write_last);
       end
     end
 
     always_ff @(posedge status_clock)
       if (written)
-        batch_here <= write_batch;
+        batch_here <= written_side[0] ? write_batch[0] : write_batch[1];
 
     assign table_busy[buffer] = busy_here;
     assign table_count[buffer*11 +: 11] = count_here;
@@ -266,12 +299,12 @@ module desc_ingress (
 
   clock_gate u_busy_gate (
     .clk      (clk),
-    .enable   ((|held) | accept | write_valid | busy | reset),
+    .enable   ((|held) | accept | (|write_valid) | busy | reset),
     .scan_en  (scan_en),
     .gated_clk(busy_clock)
   );
 
   always_ff @(posedge busy_clock)
-    busy <= ~reset & ((|held_next) | write_valid_next);
+    busy <= ~reset & ((|held_next) | (|write_valid_next));
 
 endmodule

@@ -130,11 +130,11 @@ module sra (
   logic [3:0]             records_event;
   logic                   record_discard_event;
 
-  logic                   write_valid;
-  logic                   write_parity;
-  logic [9:0]             write_slot;
-  logic [63:0]            write_entry;
-  logic                   write_ready;
+  logic [1:0]             write_valid;
+  logic [1:0]             write_parity;
+  logic [19:0]            write_slot;
+  logic [127:0]           write_entry;
+  logic [1:0]             write_ready;
   logic [15:0]            table_batch;
   logic [1:0]             table_busy;
   logic [21:0]            table_count;

@@ -2,11 +2,11 @@ module vertex_table (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         write_valid,
-  input  logic         write_parity,
-  input  logic [9:0]   write_slot,
-  input  logic [63:0]  write_entry,
-  output logic         write_ready,
+  input  logic [1:0]   write_valid,
+  input  logic [1:0]   write_parity,
+  input  logic [19:0]  write_slot,
+  input  logic [127:0] write_entry,
+  output logic [1:0]   write_ready,
   input  logic [7:0]   read_enable,
   input  logic [7:0]   read_parity,
   input  logic [55:0]  read_address,
@@ -22,21 +22,32 @@ module vertex_table (
   output logic         busy
 );
 
-  // a read of the same macro wins, and the write waits a cycle
-  logic [2:0] write_bank;
+  // a read of the same macro wins, and the write waits. Each of the two write registers may hold any
+  // slot; a write goes wherever its macro is not read, also ahead of the older register's, since no
+  // read reaches a slot before the status counts it. The two hold consecutive slots of one buffer,
+  // which lie in different banks, or slots of different buffers, so never one macro.
+  for (genvar side = 0; side < 2; side++) begin : grants
+    logic [2:0] write_bank;
 
-  assign write_bank = write_slot[2:0];
-  assign write_ready = ~(read_enable[write_bank] & read_parity[write_bank] == write_parity);
+    assign write_bank = write_slot[side*10 +: 3];
+    assign write_ready[side] = ~(read_enable[write_bank] & read_parity[write_bank] == write_parity[side]);
+  end
 
   logic [1:0][7:0][63:0] macro_data;
 
   for (genvar parity = 0; parity < 2; parity++) begin : buffers
     for (genvar bank = 0; bank < 8; bank++) begin : banks
-      logic read_here;
-      logic write_here;
+      logic       read_here;
+      logic       write_here;
+      logic [1:0] write_side;
 
       assign read_here = read_enable[bank] & read_parity[bank] == 1'(parity);
-      assign write_here = write_valid & write_parity == 1'(parity) & write_bank == 3'(bank);
+
+      for (genvar side = 0; side < 2; side++) begin : sides
+        assign write_side[side] = write_valid[side] & write_parity[side] == 1'(parity) & write_slot[side*10 +: 3] == 3'(bank);
+      end
+
+      assign write_here = |write_side;
 
       sram_128x64 u_sram (
         .clk               (clk),
@@ -44,8 +55,8 @@ module vertex_table (
         .scan_en           (scan_en),
         .access            (read_here | write_here),
         .write             (~read_here),
-        .address           (read_here ? read_address[bank*7 +: 7] : write_slot[9:3]),
-        .write_data        (write_entry),
+        .address           (read_here ? read_address[bank*7 +: 7] : write_side[1] ? write_slot[13 +: 7] : write_slot[3 +: 7]),
+        .write_data        (write_side[1] ? write_entry[64 +: 64] : write_entry[0 +: 64]),
         .read_data         (macro_data[parity][bank]),
         .bist_enable       (bist_enable),
         .bist_access       (bist_access),
@@ -82,7 +93,7 @@ module vertex_table (
   logic busy_clock;
   logic access_any;
 
-  assign access_any = (|read_enable) | write_valid;
+  assign access_any = (|read_enable) | (|write_valid);
 
   clock_gate u_busy_gate (
     .clk      (clk),

@@ -1005,8 +1005,11 @@ module sra_tb;
     csr_checks_on = 1'b1;
   endtask
 
+  // cycles from a batch's last record beat to its last result, res_tready high and no spilled vertex
+  localparam int LAST_RESULT_BOUND = 31;
+
   real records_per_cycle = 0.0;
-  string line_cases [2] = '{"line_64", "line_1024"};
+  string line_cases [3] = '{"line_64", "line_1024", "line_mixed"};
 
   function automatic real measured_rate();
     return rec_valid_cycles == 0 ? 0.0 : 8.0 * real'(rec_beats_counted) / real'(rec_valid_cycles);
@@ -1071,8 +1074,9 @@ module sra_tb;
   endtask
 
   // a further case after a reset of both domains; ahead sends the descriptors of the first two batches
-  // before any record, otherwise both streams start together
-  task automatic line_run(input string folder, input bit ahead);
+  // before any record, otherwise both streams start together. A rated run must take every record beat
+  // offered from the third batch on.
+  task automatic line_run(input string folder, input bit ahead, input bit rated);
     rec_limit = 0;
     desc_limit = 0;
     ticks(4);
@@ -1100,12 +1104,12 @@ module sra_tb;
     apply_reset();
     gate_records = 1'b0;
     rec_hold_desc = ahead ? desc_end[1] : 0;
-    line_from = rec_start[2];
+    line_from = rated ? rec_start[2] : -1;
     stream_run();
     finish_run(1'b1);
     line_from = -1;
     rec_hold_desc = 0;
-    if (!failed) line_rate_figures({folder, ahead ? string'("_ahead") : string'("_together"), "_records_per_cycle"});
+    if (!failed && rated) line_rate_figures({folder, ahead ? string'("_ahead") : string'("_together"), "_records_per_cycle"});
   endtask
 
   task automatic throughput_run();
@@ -1116,12 +1120,15 @@ module sra_tb;
     if (failed) return;
     line_rate_figures("throughput_records_per_cycle");
     foreach (line_cases[i]) begin
-      if (!failed) line_run(line_cases[i], 1'b1);
-      if (!failed) line_run(line_cases[i], 1'b0);
+      if (!failed) line_run(line_cases[i], 1'b1, 1'b1);
+      if (!failed) line_run(line_cases[i], 1'b0, 1'b1);
     end
     if (failed) return;
     $display("FIGURE last_result_cycles_min %0d", last_result_min);
     $display("FIGURE last_result_cycles_max %0d", last_result_max);
+    if (last_result_max > LAST_RESULT_BOUND)
+      fail($sformatf("a batch's last result left %0d cycles after its last record beat, the specification gives at most %0d",
+                     last_result_max, LAST_RESULT_BOUND));
   endtask
 
   // records of each batch after the first over the cycles from its first offered beat to its last taken one
@@ -1250,7 +1257,8 @@ module sra_tb;
                      share, PEAK_SHARE_FLOOR, spill_total, free_total));
   endtask
 
-  // random_1 with seed 1, then random_2 with seed 2 and long result stalls, each from a reset of both domains
+  // random_1 with seed 1, then random_2 with seed 2 and long result stalls, then bank_stall, each from a
+  // reset of both domains
   task automatic random_run();
     stream_run();
     finish_run(1'b1);
@@ -1285,6 +1293,26 @@ module sra_tb;
     apply_reset();
     stream_run();
     finish_run(1'b1);
+    if (failed) return;
+
+    // bank_stall, both streams together without gaps and the result sink ready in one cycle of ten, so
+    // that the gain stage always holds a group: descriptors are written to the table while the stalled
+    // gain stage reads the same bank
+    checks_on = 1'b0;
+    csr_checks_on = 1'b0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      cleared[i] = 0;
+      added[i] = 0;
+    end
+    rec_gap_percent = 0;
+    desc_gap_percent = 0;
+    ready_mode = 1;
+    ready_percent = 10;
+    long_stall_every = 0;
+    long_stall_cycles = 0;
+    stall_left = 0;
+    test_name = "bank_stall";
+    line_run("bank_stall", 1'b0, 1'b0);
   endtask
 
   // the last batch of spill_capacity holds overflowing spilled vertices whose pieces each write one

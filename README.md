@@ -24,6 +24,14 @@ the gain stage no longer loses cycles at batch ends (commit df05bd4), the supply
 required 50 um pitch with a denser M8 and M9 mesh (5f9ab9d), and the layout's timing repair prices
 area lower (e020b8e, 4a82452); runs/batch_end.rst gives the cause, fix and trials of each.
 
+The RTL has changed since that layout: the candidate queue's stall now counts only the entries it
+holds, and the descriptor ingress writes the vertex table through two write registers, so that the
+record input keeps line rate when the degrees vary (runs/line_mixed.rst). The throughput and
+last-result rows below are of the new RTL. The floorplan's pin-channel mouths grew from 4 to 6 um for it. A trial layout of the
+new RTL routed with +10.7 ps of setup slack in the layout flow's own timing (runs/line_mixed.rst),
+but it has no sign-off yet: every other layout, timing, power, IR and cell figure in the table is of
+the 3ce718d layout, and the sign-off of the new RTL is open.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +6.0 ps setup (func, SS), +126.0 TT, +180.9 FF | signoff_batch_end |
@@ -31,10 +39,10 @@ area lower (e020b8e, 4a82452); runs/batch_end.rst gives the cause, fix and trial
 | core clock and hold, flow's own extraction | met | +7.9 ps setup SS, +27.9 / +12.1 ps hold SS / FF, both modes | `make route-gate` |
 | global routing overflow, router markers | none | 0 gcell edges over capacity, 0 markers | `make route-gate`, signoff_batch_end |
 | sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
-| throughput, one community per record, 64 (degrees 9 and 8) and 1,024 (degree 8) vertices a batch, descriptors two batches ahead or started with the records | 8 records per cycle | 8.0000 in all four cases; every beat offered from the third batch on is taken, which the run requires | testbench `throughput` |
+| throughput, one community per record: 64 vertices a batch (degrees 9 and 8), 1,024 (degree 8), and 64 to 263 (degrees 1 to 15 in pairs that sum to 16); descriptors two batches ahead or started with the records | 8 records per cycle | 8.0000 in all six runs; every beat offered from the third batch on is taken, which the run requires | testbench `throughput` |
 | throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000, held to the same rule | testbench `throughput` |
 | throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload`, which fails below 7.99 |
-| last record beat to last result, no spilled vertex | given in the specification | 28 to 30 cycles | testbench `throughput` |
+| last record beat to last result, no spilled vertex | at most 31 cycles, given in the specification | 28 to 31 cycles over the seven runs; the run fails above 31 | testbench `throughput` |
 | peak: free sorter slots filled by spill passes | the share that the return rate allows | 0.9111 (82 of 90); the run fails below 0.75 | testbench `peak` |
 | SLVT share | at most 25% of cells | 21.03% routed (49,130 of 233,658) | `make check-shares-final` |
 | starting utilization | 56% +/- 0.5 | 56.50% | `make check` |
@@ -144,8 +152,11 @@ BIST simulation of the routed netlist read mbist_fail unknown), and 40bcb1d spli
 products into nibbles (the routed design missed 714 ps by 69 ps on them, runs/route_freeze.rst). A
 third, df05bd4, after release 1.0, lets batch ends and last pieces cost the gain stage no cycle (the
 new line-rate cases of the testbench failed on the RTL before it, runs/batch_end.rst); it adds 349
-cells and starts the cells at 56.50%, inside 56% +/- 0.5. Any further RTL change needs a reason from
-a report, a review or a failing test.
+cells and starts the cells at 56.50%, inside 56% +/- 0.5. A fourth, after the sign-off of 3ce718d,
+counts only held entries in the candidate queue's stall and adds a second descriptor write register
+(the new case `line_mixed` of `throughput` failed on the RTL before it, runs/line_mixed.rst); its
+synthesis gives 181,926 cells, 51,244 of them registers, and starts the cells at 56.49%. Any further
+RTL change needs a reason from a report, a review or a failing test.
 
 Those changes added about 2,300 cells, and the floorplan check then read the cells starting at 56.52%
 of the frozen outline, outside 56% +/- 0.5. The outline was therefore changed after freeze, at commit

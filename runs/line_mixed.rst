@@ -102,7 +102,7 @@ and it passes on the committed RTL. Two earlier forms of the case (result stalls
 Layout
 ------
 
-The new netlist (181,926 cells, 51,244 registers; the floorplan check starts the cells at 56.49%)
+The new netlist (181,906 cells besides the 20 macros, 51,244 flops; the floorplan check starts the cells at 56.49%)
 went through placement and the clock tree, but the route gate stopped the first run after global
 routing: one M2 gcell edge at x 110, y 178 um, just above the mouth of the pin channel between the
 vertex-table macros of bank 6, stayed a track over capacity after 17 extra congestion iterations.

@@ -120,3 +120,11 @@ The draw on the RTL of commit df05bd4 left two survivors of 20 in control logic.
 reset term of an entry clock gate as above. Its 100 is a carry of an event counter stuck at 0
 (``u_csr_counters.counter[9].carry[3]``), for which the reason of 101 above holds. The mutant that
 removed the last-piece wait, 100 above, has no place there, since that wait is gone from the RTL.
+
+The draw on the RTL of commit fd208b1 (but for one comment), before the case ``bank_stall`` existed (``signoff run --only
+design,bench,coverage,mutants``), left three survivors of 20 in control logic: 99 and 100 as at
+df05bd4, and 91, the order term of the descriptor ingress's two write registers inverted
+(``write_turn == 1'(side)`` in ``write_go``). runs/line_mixed.rst gives why no case showed it and
+the case that now does; on a copy of the RTL with that mutant ``random`` fails in ``bank_stall`` with
+a wrong gain for the batch's last vertex with records. The same check at fd208b1 with the case
+caught 30 of 30 and 18 of 20, survivors 99 and 100.

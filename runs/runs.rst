@@ -268,3 +268,30 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0 router markers
      - 56.50% starting utilization, 233,658 cells
      - commit 3ce718d (layout of 7c6c914)
+   * - mouth_4 (line_mixed.rst)
+     - global routing, RTL with two descriptor write registers, channel mouths 4 um
+     - -12.7 (global route, before its repair; +15.2 placed, +0.5 clock tree)
+     - -33.7 (global route)
+     - -1.3 (global route, FF)
+     - one M2 edge a track over capacity; the route gate stops
+     -
+     - 56.49% starting utilization
+     - working tree of commit fd208b1 with 4 um mouths
+   * - mouth_6 (line_mixed.rst)
+     - GDS, channel mouths 6 um
+     - +10.7 (flow)
+     - 0
+     - +12.0 (flow, FF)
+     - 0
+     - 0 router violations
+     - 56.49% starting utilization
+     - copy of the working tree of commit fd208b1
+   * - mouth_8 (line_mixed.rst)
+     - GDS, channel mouths 8 um
+     - +3.5 (flow)
+     - 0
+     - +12.1 (flow, FF)
+     - 0
+     - 0 router violations
+     - 56.49% starting utilization
+     - copy of the working tree of commit fd208b1 with 8 um mouths

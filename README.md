@@ -155,7 +155,7 @@ new line-rate cases of the testbench failed on the RTL before it, runs/batch_end
 cells and starts the cells at 56.50%, inside 56% +/- 0.5. A fourth, after the sign-off of 3ce718d,
 counts only held entries in the candidate queue's stall and adds a second descriptor write register
 (the new case `line_mixed` of `throughput` failed on the RTL before it, runs/line_mixed.rst); its
-synthesis gives 181,926 cells, 51,244 of them registers, and starts the cells at 56.49%. Any further
+synthesis gives 181,906 cells besides the 20 macros, 51,244 of them flops, and starts the cells at 56.49%. Any further
 RTL change needs a reason from a report, a review or a failing test.
 
 Those changes added about 2,300 cells, and the floorplan check then read the cells starting at 56.52%

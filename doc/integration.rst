@@ -5,9 +5,9 @@ The accumulator is handed to chip integration as one flat hard block, ``sra``, w
 Liberty views, netlist, SPEF and SDC. The chip places eight copies, each beside its gather engine,
 which sits in the block's north-east notch.
 
-Figures without another source were measured on the layout of commit 7c6c914 rebuilt in a clone,
-whose DEF is byte for byte that of the layout under sign-off: 1,015 rows, 233,658 standard cells and
-20 SRAM macros. The few that were not measured again on it name the earlier layout of commit 015a355.
+Figures without another source were measured by ``make signoff`` on the layout of commit fd208b1
+(routed DEF SHA-256 3b0e9d69...): 1,015 rows, 229,298 standard cells and 20 SRAM macros. The few
+that were not measured again on it name the earlier layout of commit 3ce718d or 015a355.
 
 Hand-off views
 --------------
@@ -32,7 +32,7 @@ check-views`` holds them to the layout. ``MANIFEST`` there lists their SHA-256 s
    * - ``sra.spef``
      - parasitics extracted by the layout flow from the routed wires, one extraction for all corners,
        since the kit's extraction rules have one corner; sign-off read the same wire capacitance,
-       the same at SS, TT and FF (293.2 pF on the 015a355 layout; the figure was not read for this one). A chip that derates wires by
+       the same at SS, TT and FF (293.8 pF). A chip that derates wires by
        corner applies that itself
    * - ``sra_func.sdc``, ``sra_shift.sdc``
      - the block's constraints of each mode, with the port delays below, which take the mean clock
@@ -45,16 +45,18 @@ constraints without driving cells, loads, clock uncertainty and port delays: the
 its own level. The views carry the clock tree's insertion delay in their arcs, so the chip times the
 block with a propagated clock to its ``clk`` pin. In ``func`` the register clock ``csr_clk`` is made
 inside the block, and the ``csr_*`` ports' checks and arcs in the view refer to ``clk``. The minimum
-period of ``clk`` in the ``func`` views, register to register without uncertainty, is 683.5 ps at SS,
-548.1 ps at TT and 495.5 ps at FF.
+period of ``clk`` in the ``func`` views of the 3ce718d layout, register to register without
+uncertainty, was 683.5 ps at SS, 548.1 ps at TT and 495.5 ps at FF; it was not read for this layout.
 
 The views' setup and hold checks at the inputs include the block's derates (5% on cells and wires,
 10% on the macros), but the layout flow's view writer, ``write_timing_model``, leaves the derates out
 of the clock-to-output and clock tree arcs. Time every ``sra`` instance with the chip's cell derate of
 5% early and late (``set_timing_derate -cell_delay``), which restores them. A derate on timing checks
 must not be applied to it. With that derate, ``make check-views`` found every port's worst setup and
-hold slack in a top holding the view alone within 0.80 ps of the flat routed block's, in both modes at
-all three corners. Without it, the first views
+hold slack in a top holding the view alone within 0.83 ps of the flat routed block's, in both modes at
+all three corners, but one: in ``shift`` the view reads ``rec_tvalid``'s hold slack 4.35 ps (SS),
+3.09 ps (TT) and 2.41 ps (FF) below flat, over the check's tolerance of 2 ps, so the check fails. The
+view is the pessimistic side there. Without the derate, the first views
 read the outputs' setup and hold slack up to 26.6 ps too high at SS.
 
 Both modes hold ``scan_en`` constant, low in ``func`` and high in ``shift``, so neither view times it,
@@ -243,7 +245,7 @@ clears it, and a register reset leaves it.
 Scan
 ----
 
-Scan is full scan of all 51,158 flops in 32 chains from ``scan_in[n]`` to ``scan_out[n]``, shifted
+Scan is full scan of all 51,244 flops in 32 chains from ``scan_in[n]`` to ``scan_out[n]``, shifted
 at 100 MHz with ``scan_en`` high. The kit's scan flop has only an inverted output, so the data is
 inverted at every flop it passes, and a chain of odd length inverts.
 
@@ -253,12 +255,12 @@ inverted at every flop it passes, and a chain of odd length inverts.
    * - Chains
      - Flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 21
-     - 1,599
-     - inverted
-   * - 22 to 31
-     - 1,598
+   * - 0 to 11
+     - 1,602
      - same polarity
+   * - 12 to 31
+     - 1,601
+     - inverted
 
 The layout flow writes the flop order of every chain to its report ``scan_chains.txt``.
 
@@ -403,17 +405,17 @@ block leaves.
      - Share of the 3%
      - Left to the chip
    * - ``VDD``
-     - 14.5 mV
-     - 2.07%
-     - 6.5 mV (0.93%)
+     - 15.7 mV
+     - 2.24%
+     - 5.3 mV (0.76%)
    * - ``VSS``
-     - 16.7 mV
-     - 2.39%
-     - 4.3 mV (0.61%)
+     - 17.0 mV
+     - 2.43%
+     - 4.0 mV (0.57%)
 
-The drop is linear in the load, so at peak power the block takes 11.6 mV on ``VDD`` and 13.4 mV on
-``VSS``, and leaves 5.2 mV and 3.4 mV of the 16.8 mV that 2.4% allows. The worst nodes lie at
-(270.6, 140.1) um on ``VDD`` and (339.0, 135.0) um on ``VSS``, in the south-east arm.
+The drop is linear in the load, so at peak power the block takes 12.6 mV on ``VDD`` and 13.6 mV on
+``VSS``, and leaves 4.2 mV and 3.2 mV of the 16.8 mV that 2.4% allows. The worst nodes lie at
+(275.8, 134.7) um on ``VDD`` and (340.3, 129.6) um on ``VSS``, in the south-east arm.
 
 Checks and their limits
 -----------------------
@@ -425,19 +427,20 @@ Checks and their limits
      - Result
      - Run
    * - timing views against the flat block
-     - every port within 0.80 ps (setup) and 0.05 ps (hold), both modes at SS, TT and FF, pass. The
-       check failed as required on a slow view read at the fast corner and on the raw abstract.
+     - **fail**: ``rec_tvalid`` hold in ``shift`` 2.41 to 4.35 ps below flat (tolerance 2 ps); every
+       other port within 0.83 ps (setup) and 0.01 ps (hold in ``func``). The check failed as required
+       on a slow view read at the fast corner and on the raw abstract.
      - ``make check-views check-views-test``
    * - timing of the layout
-     - setup +7.9 ps at SS, hold +12.1 ps at FF in both modes, by the layout flow's extraction.
-       Sign-off's timing check read +6.0 ps of setup at SS and +11.0 ps of hold at FF.
-     - the layout flow's final report, and runs/signoff_batch_end.rst
+     - setup +10.7 ps at SS, hold +12.0 ps at FF, by the layout flow's extraction. Sign-off's timing
+       check read +12.1 ps of setup at SS and +10.3 ps (``func``) and +8.8 ps (``shift``) of hold at FF.
+     - the layout flow's final report, and runs/signoff_line_mixed.rst
    * - notch free
      - nothing of the block in the notch, pass. Failed as required on a cell and on a wire moved
        into it.
      - a DEF check outside the project
    * - scan chains
-     - 32 chains traced, 1,598 to 1,599 flops, 22 inverting, matching the layout flow's chain list
+     - 32 chains traced, 1,601 to 1,602 flops, 20 inverting, matching the layout flow's chain list
      - ``scripts/scan_chains.py`` on the routed netlist
    * - scan shift
      - 32 chains, at least 256 bits compared on each, none differs
@@ -447,11 +450,11 @@ Checks and their limits
        ``mbist_done`` after 2,564 cycles in both
      - the simulator on the routed netlist, without delays
    * - power
-     - idle 3.9% and quarter load 32.2% of full load, peak 1.253 times full, pass
-     - document "Power at three loads"
+     - idle 3.3% and quarter load 31.8% of full load (105.0 mW), peak 1.258 times full, pass
+     - ``make check-power``; document "Power at three loads" gives the method and the 3ce718d figures
    * - static IR drop
-     - ``VDD`` 2.07%, ``VSS`` 2.39% against 3% at 1.25 times peak, pass
-     - document "Static IR drop check"
+     - ``VDD`` 2.24%, ``VSS`` 2.43% against 3% at 1.25 times peak, pass
+     - ``make check-ir``; document "Static IR drop check" gives the method and the 3ce718d figures
 
 The macros have typical models only. Every timing figure through a macro, the macros' power, and the
 supply currents and IR drop that include it are estimates.
@@ -460,5 +463,5 @@ No chip-level run has used the views or the LEF, and the views are timed with th
 extraction, not with sign-off's corner parasitics. ``scan_en`` is not timed in either mode,
 and scan and BIST were simulated without delays. The BIST simulation does not read ``BIST_RESULT``
 (its bit map is the testbench's ``csr_bist`` case on the RTL). The IR check is static and leaves out
-dynamic drop, electromigration and the resistance of bumps and package. No whole sign-off run of this
-layout is recorded yet.
+dynamic drop, electromigration and the resistance of bumps and package. The whole sign-off run of
+this layout, in ``make signoff`` at commit fd208b1, ended SIGNOFF PASS (runs/signoff_line_mixed.rst).

@@ -581,7 +581,7 @@ margin at the slow corner with LVT cells. SLVT is kept for the compare and selec
 the cells.
 
 The requirements put the block at about 85,000 cells. That figure is an estimate, not a target. The
-netlist that synthesis makes at W = 16 of the RTL of commit df05bd4 has 183,008 cells, 51,158 of them
+netlist that synthesis makes at W = 16 of the RTL of commit fd208b1 has 181,906 cells, 51,244 of them
 flops, besides the 20 macros, and the planned size is now this measured count. Sign-off's limits set
 the planned count at 170,000 cells, twice the estimate, and reject a synthesized netlist of more than
 1.5 times that, 255,000 cells.
@@ -593,59 +593,59 @@ the planned count at 170,000 cells, twice the estimate, and reject a synthesized
      - Cells
      - Flops
    * - sorter
-     - 35,161
+     - 34,946
      - 13,633
    * - reducer
-     - 11,894
+     - 11,743
      - 3,830
    * - candidate queue
-     - 22,199
+     - 21,587
      - 5,936
    * - spill manager, landing FIFO aside
-     - 17,411
+     - 17,261
      - 5,288
    * - landing FIFO
-     - 14,312
+     - 14,167
      - 8,401
    * - vertex table, macros aside
-     - 3,648
+     - 3,831
      - 233
    * - gain lanes (8)
-     - 32,420
+     - 31,981
      - 5,592
    * - best candidate (``vertex_best``)
-     - 12,783
+     - 12,598
      - 2,578
    * - result packer
-     - 3,731
+     - 3,706
      - 1,383
    * - registers and counters
-     - 1,987
+     - 1,997
      - 479
    * - memory BIST
-     - 274
+     - 262
      - 55
    * - chunk builder
-     - 6,208
+     - 6,183
      - 2,303
    * - record ingress
-     - 1,424
+     - 1,421
      - 1,106
    * - descriptor ingress
-     - 990
-     - 330
+     - 1,257
+     - 416
    * - reset pipes and queue stall
-     - 46
+     - 39
      - 11
    * - inverters on flop outputs
-     - 18,428
+     - 18,846
      - 0
    * - other
-     - 92
+     - 81
      - 0
    * - total
-     - 183,008
-     - 51,158
+     - 181,906
+     - 51,244
 
 The counts come from ``python3 scripts/unit_sizes.py build/synth/sra.v --report
 build/synth/sra.cells.txt``, which fails unless the rows add up to the cell, flop and macro totals
@@ -656,8 +656,8 @@ sorter, reducer, spill manager and gain lane rows include their root clock gates
 row also the end-of-batch stages beside them), the sorter and
 reducer rows their occupancy counters, and the memory BIST row the ingress closing and idle logic at
 the top level. The kit's only flop with a scan twin has an inverted output (QN), and synthesis keeps
-every register's polarity, so 18,428 inverters sit directly on flop outputs. They are counted apart.
-The other row holds the 32 scan-out buffers, a tie cell and 59 cells that read and
+every register's polarity, so 18,846 inverters sit directly on flop outputs. They are counted apart.
+The other row holds the 32 scan-out buffers, a tie cell and 48 cells that read and
 feed registers of several units, most of them between the chunk builder and the spill manager.
 
 W stays at 16, the width that this specification plans for. A whole sign-off run at this size fits

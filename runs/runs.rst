@@ -295,3 +295,12 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0 router violations
      - 56.49% starting utilization
      - copy of the working tree of commit fd208b1 with 8 um mouths
+   * - signoff_line_mixed (signoff_line_mixed.rst)
+     - whole sign-off run of the mixed-degree layout in ``make signoff``, and the own checks
+     - +10.7 (flow), +12.1 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF, shift)
+     - 0
+     - 0 router markers
+     - 56.49% starting utilization, 229,298 cells
+     - commit fd208b1

@@ -1,11 +1,13 @@
 name,figure,value
 sra,bench_free_slot_share,0.0465
-sra,bench_last_result_cycles_max,30
+sra,bench_last_result_cycles_max,31
 sra,bench_last_result_cycles_min,28
 sra,bench_line_1024_ahead_records_per_cycle,8
 sra,bench_line_1024_together_records_per_cycle,8
 sra,bench_line_64_ahead_records_per_cycle,8
 sra,bench_line_64_together_records_per_cycle,8
+sra,bench_line_mixed_ahead_records_per_cycle,8
+sra,bench_line_mixed_together_records_per_cycle,8
 sra,bench_peak_batch_records_per_cycle_max,7.552
 sra,bench_peak_batch_records_per_cycle_min,7.521
 sra,bench_peak_free_slot_share,0.9111
@@ -15,15 +17,15 @@ sra,bench_peak_to_ns,3232.81
 sra,bench_records_per_cycle,7.9922
 sra,bench_spill_distinct_records_per_cycle,0.9082
 sra,bench_throughput_records_per_cycle,8
-sra,cell_area_um2,38300.4
+sra,cell_area_um2,37455
 sra,core_area_um2,97399
 sra,die_area_um2,100143
 sra,excepted_endpoints,0
 sra,exceptions,2
-sra,hold_slack_ns,0.011002
+sra,hold_slack_ns,0.008759
 sra,period_ns,0.714
-sra,power_mw,205.992
-sra,setup_slack_ns,0.005967
-sra,synth_cells,183008
-sra,timed_endpoints,209554
-sra,wire_length_um,1.87161e+06
+sra,power_mw,201.118
+sra,setup_slack_ns,0.012122
+sra,synth_cells,181906
+sra,timed_endpoints,209900
+sra,wire_length_um,1.85773e+06

@@ -9,56 +9,51 @@ degree above 16.
 
 <img src="runs/sra_routed.png" alt="routed layout" width="420">
 
-The routed layout of commit 3ce718d (`make picture`), 365 x 274 um with the gather engine's notch at
+The routed layout of commit fd208b1 (`make picture`), 365 x 274 um with the gather engine's notch at
 the north-east corner.
 
 ## Targets and results
 
-Sign-off figures come from the whole sign-off run at commit 3ce718d, which ended SIGNOFF PASS with 29
-checks and nothing pending (runs/signoff_batch_end.rst, runs/signoff.csv). It read the layout that `make signoff` had rebuilt
-from an empty build folder at 7c6c914, since 3ce718d changed only documents and a script that no
-stage reads. Figures of the project's own checks come from that `make signoff`, which ran every own
-check and the tests of those checks on the same build, unless the last column names another run.
-The table of runs is [runs/runs.rst](runs/runs.rst). This layout differs from that of release 1.0:
-the gain stage no longer loses cycles at batch ends (commit df05bd4), the supply bumps stand at the
-required 50 um pitch with a denser M8 and M9 mesh (5f9ab9d), and the layout's timing repair prices
-area lower (e020b8e, 4a82452); runs/batch_end.rst gives the cause, fix and trials of each.
-
-The RTL has changed since that layout: the candidate queue's stall now counts only the entries it
-holds, and the descriptor ingress writes the vertex table through two write registers, so that the
-record input keeps line rate when the degrees vary (runs/line_mixed.rst). The throughput and
-last-result rows below are of the new RTL. The floorplan's pin-channel mouths grew from 4 to 6 um for it. A trial layout of the
-new RTL routed with +10.7 ps of setup slack in the layout flow's own timing (runs/line_mixed.rst),
-but it has no sign-off yet: every other layout, timing, power, IR and cell figure in the table is of
-the 3ce718d layout, and the sign-off of the new RTL is open.
+Sign-off figures come from the whole sign-off run of `make signoff` at commit fd208b1, which ended
+SIGNOFF PASS with 29 checks and no sign-off item pending (runs/signoff_line_mixed.rst,
+runs/signoff.csv). Figures of the project's own checks come from the same `make signoff`, which ran
+every own check and the tests of those checks on the same build, unless the last column names
+another run. One own check failed there: the hand-off views in the `shift` mode (see "What is
+open"). The table of runs is [runs/runs.rst](runs/runs.rst). This layout differs from that of
+release 1.0: the gain stage no longer loses cycles at batch ends (commit df05bd4), the supply bumps
+stand at the required 50 um pitch with a denser M8 and M9 mesh (5f9ab9d), the layout's timing repair
+prices area lower (e020b8e, 4a82452), and the record input keeps line rate when the degrees vary: the
+candidate queue's stall counts only the entries it holds, the descriptor ingress writes the vertex
+table through two write registers, and the floorplan's pin-channel mouths are 6 um (fd208b1).
+runs/batch_end.rst and runs/line_mixed.rst give the cause, fix and trials of each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +6.0 ps setup (func, SS), +126.0 TT, +180.9 FF | signoff_batch_end |
-| hold, SS and FF, both modes | met | +28.0 ps SS; +11.0 ps FF (func), +11.0 ps FF (shift) | signoff_batch_end |
-| core clock and hold, flow's own extraction | met | +7.9 ps setup SS, +27.9 / +12.1 ps hold SS / FF, both modes | `make route-gate` |
-| global routing overflow, router markers | none | 0 gcell edges over capacity, 0 markers | `make route-gate`, signoff_batch_end |
+| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +12.1 ps setup (func, SS), +118.3 TT, +172.0 FF | signoff_line_mixed |
+| hold, SS and FF, both modes | met | +29.3 ps SS; +10.3 ps FF (func), +8.8 ps FF (shift) | signoff_line_mixed |
+| core clock and hold, flow's own extraction | met | +10.7 ps setup SS, +29.7 / +12.0 ps hold SS / FF; the placement stage ends at -0.4 ps, listed in signoff/pending | layout flow's final report, `make signoff` |
+| global routing overflow, router markers | none | 0 gcell edges over their tracks, 0 markers | `make signoff`, signoff_line_mixed |
 | sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
 | throughput, one community per record: 64 vertices a batch (degrees 9 and 8), 1,024 (degree 8), and 64 to 263 (degrees 1 to 15 in pairs that sum to 16); descriptors two batches ahead or started with the records | 8 records per cycle | 8.0000 in all six runs; every beat offered from the third batch on is taken, which the run requires | testbench `throughput` |
 | throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000, held to the same rule | testbench `throughput` |
 | throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload`, which fails below 7.99 |
 | last record beat to last result, no spilled vertex | at most 31 cycles, given in the specification | 28 to 31 cycles over the seven runs; the run fails above 31 | testbench `throughput` |
 | peak: free sorter slots filled by spill passes | the share that the return rate allows | 0.9111 (82 of 90); the run fails below 0.75 | testbench `peak` |
-| SLVT share | at most 25% of cells | 21.03% routed (49,130 of 233,658) | `make check-shares-final` |
-| starting utilization | 56% +/- 0.5 | 56.50% | `make check` |
-| flops behind clock gates | at least 92% | 99.89% (51,100 of 51,158) | `make check-shares-final` |
-| idle and quarter-load power | 15% and 40% of full load | 3.9% and 32.2% of 109.3 mW | `make check-power` |
+| SLVT share | at most 25% of cells | 11.18% routed (25,633 of 229,298) | `make check-shares-final` |
+| starting utilization | 56% +/- 0.5 | 56.49% | `make check` |
+| flops behind clock gates | at least 92% | 99.89% (51,186 of 51,244) | `make check-shares-final` |
+| idle and quarter-load power | 15% and 40% of full load | 3.3% and 31.8% of 105.0 mW | `make check-power` |
 | no SRAM enabled while idle | none | 0 of 20 macros clocked or enabled | `make check-power` |
-| peak standard-cell power | no budget | 136.9 mW, 1.253 times full load | `make check-power` |
-| static IR drop at 1.25 x peak load, bumps at 50 um | 3% per rail | VDD 2.07%, VSS 2.39% | `make check-ir` |
-| static IR drop at peak load, sign-off | 2.4% per rail | VDD 12.4 mV (1.77%), VSS 14.5 mV (2.07%) | signoff_batch_end |
-| power over the peak run, sign-off | reported | 206.0 mW at TT, with the macros' estimates | signoff_batch_end |
-| DRC, kit deck | no class of error beyond a stock block's | 0 judged markers in 208 of 1,036 windows | signoff_batch_end |
-| coverage | 90% of lines and branches | 100% of lines and 99.4% of branches | signoff_batch_end, and CI |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff_batch_end, and CI |
-| cells | about 85,000 (estimate) | 183,008 synthesized, 233,658 placed and routed; by unit in doc/plan.rst | signoff_batch_end; `scripts/unit_sizes.py` |
-| die area, notch counted | at most 101,000 um2 (locked goal) | 100,143 um2 | signoff_batch_end |
-| hand-off views against the routed layout | every port's slack as flat | within 0.80 ps, both modes at SS, TT and FF | `make check-views` |
+| peak standard-cell power | no budget | 132.1 mW, 1.258 times full load | `make check-power` |
+| static IR drop at 1.25 x peak load, bumps at 50 um | 3% per rail | VDD 2.24%, VSS 2.43% | `make check-ir` |
+| static IR drop at peak load, sign-off | 2.4% per rail | VDD 13.4 mV (1.91%), VSS 14.7 mV (2.10%) | signoff_line_mixed |
+| power over the peak run, sign-off | reported | 201.1 mW at TT, with the macros' estimates | signoff_line_mixed |
+| DRC, kit deck | no class of error beyond a stock block's | 0 judged markers in 208 of 1,036 windows | signoff_line_mixed |
+| coverage | 90% of lines and branches | 100% of lines and 99.4% of branches | signoff_line_mixed, and CI |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff_line_mixed, and CI |
+| cells | about 85,000 (estimate) | 181,906 synthesized besides the macros, 229,298 placed and routed; by unit in doc/plan.rst | signoff_line_mixed; `scripts/unit_sizes.py` |
+| die area, notch counted | at most 101,000 um2 (locked goal) | 100,143 um2 | signoff_line_mixed |
+| hand-off views against the routed layout | every port's slack as flat, within 2 ps | **fails**: `rec_tvalid` hold in `shift` 2.41 to 4.35 ps below flat (view pessimistic); every other port within 0.83 ps | `make check-views` |
 | nothing of the block in the notch | none | 0 shapes | `make check-notch` |
 
 ## Release 1.0
@@ -92,57 +87,68 @@ open", none of which is on the pending list.
 
 | Deliverable | Where | Commit | Run that made or checked it |
 |---|---|---|---|
-| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at 3ce718d (cell counts of the netlist of df05bd4), with the ingress register, reset edges and register gaps at 02e86b1 | a document; the model's tests and the testbench hold the design to it |
-| reference model | model/ | df05bd4 (line-rate cases added to the case generator) | its 37 tests in `make ci`, CI from a clean checkout of 7c6c914 |
-| testbench | tb/, tests/cases/ | df05bd4 (line-rate cases in `throughput`) | sign-off's bench at 3ce718d: twelve runs, 100% of lines and 99.4% of branches, 30 of 30, 18 of 20 (runs/signoff_batch_end.rst) |
-| fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in `make signoff` at 3ce718d: cells start at 56.50% |
-| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | 3ce718d (layout inputs last changed at 5f9ab9d) | `make signoff` from an empty build folder, layout in 12 min 0 s (runs/signoff_batch_end.rst) |
-| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png | 3ce718d layout | `make check-ir`, the `peak` case at 1.25 times with bumps at 50 um: VDD 2.07%, VSS 2.39% (doc/ir_check.rst) |
-| power at zero, quarter and full load | doc/power_check.rst | 3ce718d layout | `make check-power` from testbench activity: 3.9% and 32.2% of 109.3 mW, peak 136.9 mW |
-| scan simulation on the final netlist | `make check-scan-shift` | 3ce718d layout | 32 chains of 1,598 to 1,599 flops, none differs |
-| memory BIST simulation on the final netlist | `make check-bist-netlist` | 3ce718d layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found |
-| hand-off views | `make handoff` (build/handoff/) | 3ce718d layout | `make check-views`: every port within 0.80 ps of flat, both modes at SS, TT and FF |
-| integration notes | doc/integration.rst | the commit of this README | measured on the 3ce718d layout, as each figure there says, a few on the 015a355 layout |
-| sign-off record | runs/signoff_batch_end.rst, runs/signoff.csv | 3ce718d | SIGNOFF PASS, 29 checks, nothing pending |
+| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at fd208b1 (descriptor write registers, last-result bound) and by the commit of this README (cell counts of the netlist of fd208b1) | a document; the model's tests and the testbench hold the design to it |
+| reference model | model/ | fd208b1 (cases `line_mixed` and `bank_stall` added to the case generator) | its 37 tests, passed in the CI run of fb47038 |
+| testbench | tb/, tests/cases/ | fd208b1 (`line_mixed` in `throughput`, `bank_stall` in `random`, last-result bound) | sign-off's bench at fd208b1: twelve runs, 100% of lines and 99.4% of branches, 30 of 30, 18 of 20 (runs/signoff_line_mixed.rst) |
+| fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in `make signoff` at fd208b1: cells start at 56.49% |
+| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | fd208b1 | `make signoff`, every stage from synthesis redone, layout in 20 min 40 s, DEF byte for byte that of a trial in a copy of the tree (runs/signoff_line_mixed.rst) |
+| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png | fd208b1 layout | `make check-ir`, the `peak` case at 1.25 times with bumps at 50 um: VDD 2.24%, VSS 2.43%; doc/ir_check.rst still gives the 3ce718d figures |
+| power at zero, quarter and full load | doc/power_check.rst (figures of the 3ce718d layout) | fd208b1 layout | `make check-power` from testbench activity: 3.3% and 31.8% of 105.0 mW, peak 132.1 mW |
+| scan simulation on the final netlist | `make check-scan-shift` | fd208b1 layout | 32 chains of 1,601 to 1,602 flops, none differs |
+| memory BIST simulation on the final netlist | `make check-bist-netlist` | fd208b1 layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found |
+| hand-off views | `make handoff` (build/handoff/) | fd208b1 layout | `make check-views` **fails**: `rec_tvalid` hold in `shift` 2.41 to 4.35 ps below flat, tolerance 2 ps; every other port within 0.83 ps |
+| integration notes | doc/integration.rst | the commit of this README | measured on the fd208b1 layout, as each figure there says, a few on earlier layouts |
+| sign-off record | runs/signoff_line_mixed.rst, runs/signoff.csv | fd208b1 | SIGNOFF PASS, 29 checks, no sign-off item pending |
+| sign-off record of the previous layout | runs/signoff_batch_end.rst | 3ce718d | SIGNOFF PASS, 29 checks, nothing pending |
 | sign-off record of release 1.0 | runs/signoff_whole.rst | 015a355 | SIGNOFF PASS, 29 checks, nothing pending |
 | release sign-off | runs/release.rst | 05e246a (`v1.0`) | `make signoff RELEASE=1` from a clean checkout: SIGNOFF PASS, 30 checks, figures as recorded; own checks and their tests passed |
 
 ## What is open
 
-Known weaknesses, none of them on the pending list:
+Open, and failing:
+
+* The hand-off views fail their own check (`make check-views`, also in CI): in the `shift` mode the
+  view reads `rec_tvalid`'s hold slack 4.35 ps (SS), 3.09 ps (TT) and 2.41 ps (FF) below flat timing
+  of the routed block, against a tolerance of 2 ps. The view is the pessimistic side for that check;
+  every other port of both modes is within 0.83 ps. The cause is not found.
+* CI therefore fails. Its run from a clean clone of fb47038 passed the model tests and the lock,
+  design, bench, coverage and mutant checks and built the layout, and stopped at the placement gate
+  (-0.4 ps of setup slack at the placement stage). That gate's miss is now listed in signoff/pending
+  (`place_setup_slack`): the tree and route repairs close it (+10.7 ps routed in the flow, +12.1 ps in
+  sign-off), but the placement stage's own target is unmet. No CI run has been made since; it would
+  reach the view check and fail there.
+
+Known weaknesses:
 
 * The `peak` run's floor of 0.75 lies below the share of 1 that the return rate allows in that case.
   The specification derives both bounds, but the 9% that the landing stage's wait behind a full
   bucket costs was counted in simulation, not derived, so the floor sits between the one- and
   two-compaction bounds rather than at the highest share.
-* Two mutants of the control draw survive at df05bd4, 99 (the reset term of a queue entry's clock
+* Two mutants of the control draw survive at fd208b1, 99 (the reset term of a queue entry's clock
   gate) and 100 (a carry of an event counter), for the reasons that runs/mutants.rst gives; no legal
   test within the bench's time shows them.
+* The last-result figure of at most 31 cycles is measured over the testbench's runs and twelve
+  further draws, not derived.
 * The Liberty views leave the block's derates out of their clock-to-output and clock tree arcs, as
   the layout flow's view writer makes them, so the chip must derate each instance by 5% to time it as
   sign-off did, and the LEF's size is the L's bounding box, with the notch free of obstructions but
   inside the box (doc/integration.rst).
 * The hand-off has one SPEF for the three corners, not one per corner: the layout flow extracts
   with the kit's single set of wire resistance and capacitance, and sign-off read the same wire
-  capacitance at SS, TT and FF (293.2 pF on the 015a355 layout; the figure was not read for this one). A chip that derates wires by
-  corner must do so itself.
+  capacitance at SS, TT and FF (293.8 pF on the fd208b1 layout). A chip that derates wires by corner
+  must do so itself.
 * The macros have typical timing views and estimated power only, so every figure through them is an
   estimate.
-* The own power and IR checks and the hand-off views were first run on a clone of the same layout
-  (byte-identical DEF); the figures in doc/power_check.rst and doc/ir_check.rst are from that clone,
-  and `make signoff` at 3ce718d gave the same figures. runs/views.rst still describes the views of
-  the 015a355 layout; the views of this layout were checked by `make check-views` only.
-* The IR margin is smaller with the bumps at 50 um: the block takes about 70% (VDD) and 80% (VSS) of
-  the 3% budget at 1.25 times peak, in the south-east arm, where the nearest bumps of each rail stand
-  50 to 80 um away. M8 and M9 are already near the kit's widest straps.
-* The timing repair now prices area low (tools/repair_settings.tcl), and the routed layout has 21.0%
-  SLVT cells against the limit of 25%, from 10.7% on the 015a355 layout.
-* In the first `make signoff` at 7c6c914 the sign-off run was killed for memory while CI and the own
-  checks of a clone ran beside it; it was run again alone (runs/signoff_batch_end.rst).
+* doc/power_check.rst, doc/ir_check.rst and runs/views.rst describe earlier layouts
+  (3ce718d, and 015a355 for the views); the fd208b1 layout's power, IR and view figures are those of
+  `make signoff` in the table and in runs/signoff_line_mixed.rst.
+* The IR margin is small with the bumps at 50 um: the block takes about 75% (VDD) and 81% (VSS) of
+  the 3% budget at 1.25 times peak. M8 and M9 are already near the kit's widest straps.
 * The flow's own timing of the shift mode reads the AXI4-Lite input paths several ps more generously
   than sign-off (runs/hold_modes.rst), so their hold margin rests on the general 12 ps target.
-* Hold at FF is met by 11.0 ps in the block alone. The block was not timed flat inside a top here,
-  so the chip should time its instances flat, with both netlists and SPEF, before tape-out.
+* Hold at FF is met by 8.8 ps (shift) and 10.3 ps (func) in the block alone. The block was not timed
+  flat inside a top here, so the chip should time its instances flat, with both netlists and SPEF,
+  before tape-out.
 
 ## RTL freeze and outline
 
@@ -189,13 +195,12 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 22 to 28 minutes on 4 threads from clean checkouts of earlier
-commits, and 30 min 15 s from a clean checkout of 7c6c914 with an empty HOME, while a sign-off run
-and own checks shared the machine. `make signoff` runs outside CI and alone: at commit 7c6c914 it
-took 12 min 0 s to rebuild the layout from an empty build folder and about 41 minutes for the own
-checks and their tests, and the sign-off run at 3ce718d, alone, took 2 h 57 min on 12 cores
-(`SIGNOFF_CORES`); earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run beside
-one.
+committed files. `make ci` took 22 to 30 minutes on 4 threads from clean checkouts of earlier
+commits; at fb47038 it stopped after 33 minutes at the placement gate (see "What is open").
+`make signoff` runs outside CI and alone: at commit fd208b1 it took 20 min 40 s to redo the layout
+from synthesis, 2 h 56 min for the sign-off run on 12 cores (`SIGNOFF_CORES`) and 34 minutes for the
+own checks and their tests; earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run
+beside one.
 
 ## Layout of the repository
 

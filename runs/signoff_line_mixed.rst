@@ -116,5 +116,7 @@ filler cell in the notch). ``make signoff`` therefore ended with exit 1, for the
 The CI run from a clean clone of commit fb47038 with an empty HOME (05:31 to 06:04) passed the model
 tests and the lock, design, bench, coverage and mutant checks, built the layout to GDS, and stopped
 at the placement gate: -0.4 ps of setup slack at the placement stage, which the pending list did not
-name. The pending list now names it (``place_setup_slack``), and the view check above still fails in
-CI's ``check-views``.
+name. The pending list now names it (``place_setup_slack``). The CI run of d600f32 from a clean clone
+with an empty HOME (06:12 to 06:50) passed the placement gate with that row and the route gate
+(setup +10.7 ps, hold +12.0 ps at FF, 0 router violations) and stopped with exit 2 at
+``check-views``, on the same three ``shift`` differences of ``rec_tvalid`` as above.

@@ -111,12 +111,13 @@ Open, and failing:
   view reads `rec_tvalid`'s hold slack 4.35 ps (SS), 3.09 ps (TT) and 2.41 ps (FF) below flat timing
   of the routed block, against a tolerance of 2 ps. The view is the pessimistic side for that check;
   every other port of both modes is within 0.83 ps. The cause is not found.
-* CI therefore fails. Its run from a clean clone of fb47038 passed the model tests and the lock,
-  design, bench, coverage and mutant checks and built the layout, and stopped at the placement gate
-  (-0.4 ps of setup slack at the placement stage). That gate's miss is now listed in signoff/pending
-  (`place_setup_slack`): the tree and route repairs close it (+10.7 ps routed in the flow, +12.1 ps in
-  sign-off), but the placement stage's own target is unmet. No CI run has been made since; it would
-  reach the view check and fail there.
+* CI therefore fails. The run from a clean clone of d600f32 with an empty HOME (06:12 to 06:50,
+  37 min) passed the model tests and the design, bench, coverage and mutant checks, built the layout
+  (the same routed timing: +10.7 ps setup, +12.0 ps hold at FF), passed the placement gate with its
+  pending row and the route gate, and stopped at the view check above with exit 2. The placement gate's
+  miss is listed in signoff/pending (`place_setup_slack`): the placement stage ends at -0.4 ps of setup
+  slack, which the tree and route repairs close (+10.7 ps routed in the flow, +12.1 ps in sign-off).
+  An earlier CI run, of fb47038, stopped at that gate before the row existed.
 
 Known weaknesses:
 
@@ -196,7 +197,7 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
 committed files. `make ci` took 22 to 30 minutes on 4 threads from clean checkouts of earlier
-commits; at fb47038 it stopped after 33 minutes at the placement gate (see "What is open").
+commits; at d600f32 it stopped after 37 minutes at the view check (see "What is open").
 `make signoff` runs outside CI and alone: at commit fd208b1 it took 20 min 40 s to redo the layout
 from synthesis, 2 h 56 min for the sign-off run on 12 cores (`SIGNOFF_CORES`) and 34 minutes for the
 own checks and their tests; earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run

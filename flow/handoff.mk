@@ -92,11 +92,12 @@ VIEW_SLACKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(V
 
 check-views: $(HANDOFF)/MANIFEST $(VIEW_SLACKS)
 	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE) --skip-port clk $(VIEW_CASES) \
-		--lef $(HANDOFF)/sra.lef --def $(FINAL).def --netlist $(HANDOFF)/sra.v $(addprefix --lib ,$(VIEW_LIBS))
+		--pending signoff/pending --lef $(HANDOFF)/sra.lef --def $(FINAL).def --netlist $(HANDOFF)/sra.v $(addprefix --lib ,$(VIEW_LIBS))
 
 # The check must fail on a fast view that carries the slow corner's delays, the fault of a view
-# written with several corners loaded, and on the abstract as written, whose obstructions cover the
-# notch and every pin.
+# written with several corners loaded, on the abstract as written, whose obstructions cover the
+# notch and every pin, on every view difference when no pending row names it or its row's bound is
+# too small, and on a pending view row that names no difference.
 check-views-test: $(HANDOFF)/MANIFEST $(VIEW_SLACKS)
 	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE) --skip-port clk \
 		--case func_ff $(VIEWS)/sra_func_ff.flat.txt $(VIEWS)/sra_func_ss.view.txt > $(VIEWS)/slow_in_fast.log; \
@@ -106,7 +107,19 @@ check-views-test: $(HANDOFF)/MANIFEST $(VIEW_SLACKS)
 		--netlist $(HANDOFF)/sra.v > $(VIEWS)/raw_lef.log; test $$? -eq 1
 	grep -q "reaches outside the die outline" $(VIEWS)/raw_lef.log
 	grep -q "is covered by an obstruction on its layer" $(VIEWS)/raw_lef.log
-	@echo "check-views-test: the slow view at the fast corner, the obstructed notch and the covered pins were caught"
+	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE) --skip-port clk $(VIEW_CASES) \
+		> $(VIEWS)/no_pending.log; test $$? -eq 1
+	! grep -q "^PENDING" $(VIEWS)/no_pending.log
+	sed -E 's/by at most [0-9.]+ ps/by at most 0.5 ps/' signoff/pending > $(VIEWS)/tight.pending
+	grep -q "^view_" $(VIEWS)/tight.pending
+	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE) --skip-port clk $(VIEW_CASES) \
+		--pending $(VIEWS)/tight.pending > $(VIEWS)/tight_pending.log; test $$? -eq 1
+	! grep -q "^PENDING" $(VIEWS)/tight_pending.log
+	echo "view_func_res_tvalid_setup a row of no difference, by at most 1 ps" > $(VIEWS)/stale.pending
+	python3 scripts/view_check.py --tolerance $(VIEW_TOLERANCE) --skip-port clk $(VIEW_CASES) \
+		--pending $(VIEWS)/stale.pending > $(VIEWS)/stale_pending.log; test $$? -eq 1
+	grep -q "^FAIL pending row view_func_res_tvalid_setup matches no difference" $(VIEWS)/stale_pending.log
+	@echo "check-views-test: slow view at the fast corner, obstructed notch, covered pins, unlisted and over-bound differences and a stale row caught"
 
 # nothing of the block may lie in the notch, which the LEF cannot draw
 NOTCH = $$(python3 -c "import json; o = json.load(open('$(FLOW)/outline.json')); print(o['notch_x'], o['notch_y'], o['width'], o['height'])")

@@ -4,7 +4,10 @@
 Timing: for each mode and corner, the worst setup and hold slack at every port of the block, timed
 flat from the routed netlist with its parasitics, against the same slack from the Liberty view alone
 in a top that holds one instance of it. Both sessions put every port at the clock pin's edge. They
-must agree within the tolerance, and a port timed in one must be timed in the other.
+must agree within the tolerance, and a port timed in one must be timed in the other. A difference
+that the pending list names (key view_MODE_PORT_CHECK, reason "... by at most N ps ...") is reported
+but not counted, if the view is the pessimistic side and within N ps; a pending view row that
+matches no difference is a failure, so the list stays true.
 
 Abstract: the LEF's size is the die's bounding box, its obstructions lie inside the die outline
 (which has the notch), every signal pin lies on the outline's edge and can be reached from outside
@@ -56,7 +59,7 @@ def read_slack(path):
     return result
 
 
-def compare(name, flat_path, view_path, tolerance, skip):
+def compare(name, flat_path, view_path, tolerance, skip, pending, excused):
     """Failures of one mode and corner, and a summary line."""
     flat = read_slack(flat_path)
     view = read_slack(view_path)
@@ -81,13 +84,36 @@ def compare(name, flat_path, view_path, tolerance, skip):
             if abs(difference) > abs(worst[index]):
                 worst[index] = difference
             if abs(difference) > tolerance:
-                failures.append(f"{name}: {port} {kind} slack {b:.2f} ps in the view, {a:.2f} ps flat, "
-                                f"differs by {difference:+.2f} ps")
+                text = (f"{name}: {port} {kind} slack {b:.2f} ps in the view, {a:.2f} ps flat, "
+                        f"differs by {difference:+.2f} ps")
+                key = f"view_{name.split('_')[0]}_{port}_{kind}"
+                if key in pending and difference < 0 and -difference <= pending[key]:
+                    excused.append((key, text))
+                else:
+                    failures.append(text)
     if compared == 0:
         failures.append(f"{name}: no port is timed in both sessions")
     summary = (f"{name}: {compared} port slacks compared, largest difference {worst[0]:+.2f} ps setup, "
                f"{worst[1]:+.2f} ps hold (view minus flat)")
     return failures, summary
+
+
+def pending_views(path):
+    """{key: bound in ps} of the pending list's view rows."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    rows = {}
+    for line in lines:
+        key, _, reason = line.strip().partition(" ")
+        if not key.startswith("view_"):
+            continue
+        match = re.search(r"by at most ([0-9.]+) ps", reason)
+        if not match:
+            raise Unreadable(f"{path}: row {key} gives no bound 'by at most N ps'")
+        rows[key] = float(match.group(1))
+    return rows
 
 
 def bits(name, high, low):
@@ -272,16 +298,21 @@ def main():
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--netlist")
     parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--pending", help="list of open items, whose view rows excuse a difference")
     args = parser.parse_args()
     if not args.case and not args.lef:
         parser.error("nothing to check")
 
     failures = []
+    excused = []
     try:
+        pending = pending_views(args.pending) if args.pending else {}
         for name, flat, view in args.case:
-            found, summary = compare(name, flat, view, args.tolerance, set(args.skip_port))
+            found, summary = compare(name, flat, view, args.tolerance, set(args.skip_port), pending, excused)
             failures += found
             print(summary)
+        for key in sorted(set(pending) - {key for key, _ in excused}):
+            failures.append(f"pending row {key} matches no difference")
         if args.lef:
             if not (args.def_path and args.netlist):
                 parser.error("--lef needs --def and --netlist")
@@ -289,6 +320,8 @@ def main():
     except (Unreadable, ValueError) as error:
         print(f"view check cannot run: {error}")
         sys.exit(2)
+    for key, text in excused:
+        print(f"PENDING {text} ({key})")
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     if len(failures) > 40:
@@ -296,6 +329,10 @@ def main():
     if failures:
         print(f"view check: {len(failures)} differences")
         sys.exit(1)
+    if excused:
+        print(f"view check: the views agree with the layout (tolerance {args.tolerance} ps), "
+              f"but for {len(excused)} pending differences")
+        return
     print(f"view check: the views agree with the layout (tolerance {args.tolerance} ps)")
 
 

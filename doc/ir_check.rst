@@ -3,11 +3,11 @@ Static IR drop check
 
 The supply grid of the block must hold the static drop on each rail, VDD and VSS, to 3% of the supply
 at 1.25 times full-load power. Full load here is the peak draw, the ``peak`` case of line-rate input
-whose spill passes fill the free sorter slots, which draws 1.257 times the standard-cell power of the
-``workload`` case (power_check.rst). The check solves both rails of the final layout with OpenROAD's
-power grid analysis, fed from the bumps that sign-off also uses, and draws a map of each rail.
-Sign-off judges the drop at the peak case's power on its own. This check is the 1.25 times analysis,
-with the pictures.
+whose spill passes fill the free sorter slots. On the layout of commit fd208b1 it draws 1.258 times the
+standard-cell power of the ``workload`` case (document "Power at three loads", section "Measured
+figures"). The check solves both rails of the final layout with OpenROAD's power grid analysis, fed
+from the bumps that sign-off also uses, and draws a map of each rail. Sign-off judges the drop at the
+peak case's power on its own. This check is the 1.25 times analysis, with the pictures.
 
 Running the check
 -----------------
@@ -158,29 +158,63 @@ All outputs go to ``build/checks/ir``:
 Measured results
 ----------------
 
-On the routed layout of commit 7c6c914, rebuilt in a clone whose DEF is byte for byte that of the
-sign-off build, with the peak power of ``make check-power`` (233,658 cells, 0.1712 W at 1.25 times,
-with the macros 0.2462 W) and the 17 ``VDD`` and 16 ``VSS`` bumps at a 50 um pitch of
-``flow/power_sources.toml`` (138 and 129 source points), ``make check-ir`` gave:
+The routed layout of commit fd208b1 was measured by ``make check-ir`` inside ``make signoff`` at that
+commit, with the peak power of ``make check-power`` (229,298 cells, 0.1652 W at 1.25 times, with the
+macros 0.2402 W) and the 17 ``VDD`` and 16 ``VSS`` bumps at a 50 um pitch of
+``flow/power_sources.toml`` (138 and 129 source points). The solver reported the drops below (in mV),
+beside those of the layout of commit 7c6c914, with the same bumps and its own peak power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Power set (W)
+     - VDD worst
+     - VDD average
+     - VSS worst
+     - VSS average
+     - Result
+   * - 7c6c914
+     - 0.2462
+     - 14.5 (2.07%)
+     - 5.0
+     - 16.7 (2.39%)
+     - 5.0
+     - PASS
+   * - fd208b1
+     - 0.2402
+     - 15.7 (2.24%)
+     - 4.8
+     - 17.0 (2.43%)
+     - 4.9
+     - PASS
+
+The check's result lines of the fd208b1 run:
 
 .. code-block:: text
 
-   ir_check: VDD worst 14.5 mV (2.07% of 0.70 V), average 5.0 mV, worst of 479047 cell terminals 14.5 mV at clkbuf_leaf_14__052904_ (270.5940, 140.1300), limit 3%: pass
-   ir_check: VSS worst 16.7 mV (2.39% of 0.70 V), average 5.0 mV, worst of 479047 cell terminals 16.7 mV at _317638_ (338.9580, 135.0000), limit 3%: pass
-   ir_check: PASS VDD 2.07%, VSS 2.39% against 3% at 1.25x load, all bumps, analysis 394 s
+   ir_check: VDD worst 15.7 mV (2.24% of 0.70 V), average 4.8 mV, worst of 485907 cell terminals 15.7 mV at clkbuf_3_5__f__052992_ (275.8320, 134.7300), limit 3%: pass
+   ir_check: VSS worst 17.0 mV (2.43% of 0.70 V), average 4.9 mV, worst of 485907 cell terminals 17.0 mV at FILLER_471_6257 (340.3080, 129.6000), limit 3%: pass
+   ir_check: PASS VDD 2.24%, VSS 2.43% against 3% at 1.25x load, all bumps, analysis 414 s
 
-The maps are runs/sra_ir_vdd.png and runs/sra_ir_vss.png. Both worst points lie in the south-east
-arm under the notch, where the nearest bumps of each rail stand 50 to 80 um away. The block uses
-about 70% and 80% of the 3% budget, and the chip's own drop adds to it. The mesh was made denser for
-these bumps (M8 and M9 1.8 um wide at a 6 um pitch, from 1.6 um at 10 um), since with the old mesh
-the same check failed on the layout of commit 7e0954a (runs/batch_end.rst).
+The 7c6c914 run took 394 s for the analysis.
 
-Earlier runs, on the 1,014-row layout with the workload's full-load power and the 55 bumps per rail
-that were then written for the first outline, found and removed a fault of the analysis itself. The
-runs below use the final layout ``6_final.def`` of the stable design (483,299 instances with fill),
-the power file ``build/checks/power/full_instances.tsv`` (0.1295 W of cells at 1.25 times, with the
-macros 0.2045 W), and ``flow/power_sources.toml`` as it stands (55 bumps and 252 source points per
-rail).
+The maps of the fd208b1 run are runs/sra_ir_vdd.png and runs/sra_ir_vss.png. Both worst points lie in
+the south-east arm under the notch, where the nearest bump of each rail stands about 50 um (``VDD``) and
+60 um (``VSS``) away. The block uses about 75% and 81% of the 3% budget, and the chip's own drop adds
+to it. The mesh was made denser for these bumps (M8 and M9 1.8 um wide at a 6 um pitch, from 1.6 um at
+10 um), since with the old mesh the same check failed on the layout of commit 7e0954a (run record
+"Batch ends at line rate, bumps at 50 um, and the new layout", section "Bumps and grid").
+
+``check-ir-test`` fed each rail from its first bump (9 source points) in the same run and failed on
+both rails as required, with ``VDD`` at 60.14% and ``VSS`` at 45.14%, in an analysis of 386 s.
+
+Earlier runs, on the 1,014-row layout of commit 449bc9a with the workload's full-load power and the 55
+bumps per rail that were then written for the first outline, found and removed a fault of the analysis
+itself. The runs below use the final layout ``6_final.def`` of the stable design (483,299 instances
+with fill), the power file ``build/checks/power/full_instances.tsv`` (0.1295 W of cells at 1.25 times,
+with the macros 0.2045 W), and ``flow/power_sources.toml`` as it then stood (55 bumps and 252 source points
+per rail).
 
 The check before and after the analysis stopped reading Liberty, from ``check-ir`` and
 ``check-ir-test`` (drops in mV):
@@ -304,7 +338,9 @@ Known limits
 
 The macro current enters each M4 stripe at one node near the macro centre instead of along the whole
 stripe, so the drop at the macro terminal includes some stripe resistance that the silicon spreads out.
-The worst node of each rail is such a terminal. Of the macros inspected in ``write_pg_spice``,
+On the layout of commit 449bc9a the worst node of each rail was such a terminal. On that of fd208b1 the
+worst macro terminal takes 11.9 mV on ``VDD`` and 8.0 mV on ``VSS``, below the worst cell terminals. Of
+the macros inspected in ``write_pg_spice`` on the layout of 449bc9a,
 ``u_vertex_table.buffers[0].banks[0].u_sram.u_macro`` has links to all 28 VDD stripes, and
 ``u_spill_manager.g_macro[0].u_sram.u_macro`` to 109 of its 110. The other macros and the VSS pins were
 not inspected.

@@ -154,8 +154,8 @@ through the record rate.
 Measured figures
 ----------------
 
-Run on the routed layout of commit 7c6c914 (233,658 standard cells, 20 macros), rebuilt by ``make
-final`` in a clone whose DEF is byte for byte that of the sign-off build, with powers in mW:
+The routed layout of commit fd208b1 (229,298 standard cells, 20 macros) was measured by ``make
+check-power`` inside ``make signoff`` at that commit, with powers in mW:
 
 .. list-table::
    :header-rows: 1
@@ -169,38 +169,45 @@ final`` in a clone whose DEF is byte for byte that of the sign-off build, with p
      - Macros, left out
    * - idle
      - 0.000
-     - 4.303
-     - 0.457
-     - 0.678
-     - 3.167
+     - 3.484
+     - 0.431
+     - 0.343
+     - 2.710
      - 2.578
    * - quarter
      - 2.000
-     - 35.241
-     - 13.730
-     - 9.920
-     - 11.591
+     - 33.375
+     - 13.251
+     - 8.817
+     - 11.308
      - 4.348
    * - full
      - 7.979
-     - 109.329
-     - 48.425
-     - 33.689
-     - 27.215
-     - 8.749
+     - 105.028
+     - 46.851
+     - 30.811
+     - 27.367
+     - 8.751
    * - peak
      - 7.676
-     - 136.948
-     - 63.355
-     - 38.974
-     - 34.618
-     - 10.599
+     - 132.141
+     - 61.436
+     - 35.740
+     - 34.965
+     - 10.603
 
-Idle is 0.039 of full load and quarter load 0.322, and no macro was active at idle, so the check
-passed. The peak window draws 1.253 times the full-load standard-cell power. Its vertices of degree 8
-and 9 in turn never share a chunk, so a fresh chunk leaves in 16 cycles of 17 and compaction passes
-take most of the rest, and the sorter's and reducer's clocks run in nearly every cycle. The share of
-each unit was not broken down. The layout of commit 015a355 drew 3.3, 32.7, 103.9 and 130.5 mW in the
-same windows. Of the 1.0 mW added at idle, 0.59 mW is in the clock group. This layout has 21.0% SLVT
-cells against 10.7% and 1.5% more cells, but how much of the rise each accounts for was not
-separated. On 4 threads the check took 5 min 0 s.
+Idle is 0.033 of full load and quarter load 0.318, and none of the 20 macros had ``clk`` or ``ce_in``
+active at idle, so the check passed (``power_loads: PASS idle 3.3% and quarter load 31.8% of full load
+(105.028 mW), no macro enabled at idle``). The peak window draws 1.258 times the full-load standard-cell power. The share
+of each unit was not broken down.
+
+The layout of commit 7c6c914 (233,658 standard cells) drew 4.303, 35.241, 109.329 and 136.948 mW in the
+same windows, at the same record rates. This layout has 1.9% fewer cells and draws 19.0% less at idle
+and 3.5% to 5.3% less under load. Of the 0.82 mW saved at idle, 0.46 mW is in the clock group and
+0.34 mW in the combinational group. At full load and peak the clock group rose by 0.15 and 0.35 mW,
+while the sequential and combinational groups fell in every window. How much of the change is due to the RTL
+and how much to the layout was not separated, and the threshold-voltage mix of the cells is not among
+the check's outputs.
+
+On 4 threads the check took 336 s, and ``check-power-test`` took 305 s and failed as required, with idle
+at 100.0% of full load and 17 of the 20 macros enabled or clocked at idle.

@@ -1,92 +1,89 @@
 Hand-off views of the routed layout
 ===================================
 
-``make handoff check-views check-views-test`` was run on the 1,015-row layout of commit 015a355,
-rebuilt in a clone whose DEF is byte for byte that of the layout under sign-off, from an empty
-``build/handoff``. The routed results were taken as they stood (``make -o`` on ``6_final.gds``), so
-no stage of the flow ran again. The three targets took 81 s on 4 threads, with one layout session for
-the abstract and the netlist with supply connections, one for each mode and corner for the timing
-view and the flat slack of every port, and one for each view alone in a top of its own. The largest
-session used about 1.9 GB.
+The views of the routed layout of commit fd208b1 were written and checked inside ``make signoff`` at
+that commit (own checks from 05:34 to 06:08 on 2026-12-24). One layout session wrote the abstract and
+the netlist with supply connections, one for each mode and corner wrote the timing view and the flat
+slack of every port, and one for each view timed it alone in a top of its own. The comparison was run
+again on the same views after the pending list gained its view row, with ``make check-views
+check-views-test`` and nothing rebuilt.
 
 Result
 ------
 
-All three targets passed.
+In the ``shift`` mode the views read ``rec_tvalid``'s hold slack below flat timing of the routed block
+by more than the tolerance of 2 ps at every corner, with the view the pessimistic side. In the sign-off
+build the check failed on these three differences. It now reports them under their pending row and
+passes.
 
 .. code-block:: text
 
-   lef_outline: 20 obstruction rectangles clipped to the die outline, 5 opened at pins
-   func_ss: 2230 port slacks compared, largest difference -0.77 ps setup, -0.02 ps hold (view minus flat)
-   func_tt: 2230 port slacks compared, largest difference -0.50 ps setup, -0.01 ps hold (view minus flat)
-   func_ff: 2230 port slacks compared, largest difference -0.39 ps setup, -0.01 ps hold (view minus flat)
-   shift_ss: 2230 port slacks compared, largest difference -0.77 ps setup, -0.02 ps hold (view minus flat)
-   shift_tt: 2230 port slacks compared, largest difference -0.50 ps setup, -0.01 ps hold (view minus flat)
-   shift_ff: 2230 port slacks compared, largest difference -0.39 ps setup, -0.01 ps hold (view minus flat)
-   abstract: 1196 signal pins and 2 supply pins, 2198 obstructions, 1196 signal pins open to the edge; 7 views name the netlist's 1196 ports
-   view check: the views agree with the layout (tolerance 2.0 ps)
-   check-views-test: the slow view at the fast corner, the obstructed notch and the covered pins were caught
+   func_ss: 2230 port slacks compared, largest difference -0.83 ps setup, -0.01 ps hold (view minus flat)
+   shift_ss: 2230 port slacks compared, largest difference -0.83 ps setup, -4.35 ps hold (view minus flat)
+   shift_tt: 2230 port slacks compared, largest difference -0.71 ps setup, -3.09 ps hold (view minus flat)
+   shift_ff: 2230 port slacks compared, largest difference -0.55 ps setup, -2.41 ps hold (view minus flat)
+   PENDING shift_ss: rec_tvalid hold slack -255.38 ps in the view, -251.03 ps flat, differs by -4.35 ps (view_shift_rec_tvalid_hold)
+   PENDING shift_tt: rec_tvalid hold slack -202.50 ps in the view, -199.41 ps flat, differs by -3.09 ps (view_shift_rec_tvalid_hold)
+   PENDING shift_ff: rec_tvalid hold slack -173.57 ps in the view, -171.16 ps flat, differs by -2.41 ps (view_shift_rec_tvalid_hold)
+   view check: the views agree with the layout (tolerance 2.0 ps), but for 3 pending differences
 
-The largest difference of a port's worst slack between the view and the flat block, view minus flat,
-in ps, against the earlier run on the 1,014-row layout of commit 0c0d8ce:
-
-.. list-table::
+.. list-table:: Largest difference, view minus flat, in ps
    :header-rows: 1
 
    * - Mode and corner
-     - Setup, 0c0d8ce
-     - Setup, 015a355
-     - Port of the largest setup difference, 015a355
-     - Hold, 0c0d8ce
-     - Hold, 015a355
-   * - ``func`` SS
-     - -0.73
-     - -0.77
-     - ``desc_tready``
-     - -0.01
-     - -0.02
-   * - ``func`` TT
-     - -0.46
-     - -0.50
-     - ``csr_awaddr[0]``
-     - -0.01
-     - -0.01
-   * - ``func`` FF
-     - -0.40
-     - -0.39
-     - ``csr_rdata[13]``
-     - -0.01
-     - -0.01
-   * - ``shift`` SS
-     - -0.73
-     - -0.77
-     - ``desc_tready``
-     - -0.01
-     - -0.02
-   * - ``shift`` TT
-     - -0.46
-     - -0.50
-     - ``csr_awaddr[0]``
-     - -0.01
-     - -0.01
-   * - ``shift`` FF
-     - -0.40
-     - -0.39
-     - ``csr_rdata[13]``
-     - -0.01
-     - -0.01
+     - Setup
+     - Port
+     - Hold
+   * - ``func`` SS, TT, FF
+     - -0.83, -0.71, -0.54
+     - ``csr_awaddr[7]``, ``[7]``, ``[8]``
+     - -0.01, +0.01, +0.01
+   * - ``shift`` SS, TT, FF
+     - -0.83, -0.71, -0.55
+     - ``csr_awaddr[7]``, ``[7]``, ``[8]``
+     - -4.35, -3.09, -2.41 (``rec_tvalid``)
 
-Every difference is well inside the tolerance of 2 ps, and the view is never the more optimistic by
-more than 0.02 ps. Of the 1,196 ports, 1,115 are timed for setup and hold in both sessions of every
-mode and corner, and the clock pin is left out. The other 80 are timed in neither: ``scan_en``, held
-by case analysis, the three constant response bits ``csr_bresp[0]`` and ``csr_rresp[1:0]``, and 76
-input bits that no register reads, ``csr_wdata[31:8]``, ``csr_wstrb[3:0]`` and ``desc_tdata[47:0]``.
-The views' minimum period of ``clk`` in ``func``, register to register without uncertainty, is 683.9 ps
-at SS, 536.0 ps at TT and 473.2 ps at FF, against 680.1, 543.7 and 479.6 ps on the earlier layout.
+Every other port is within 0.83 ps (setup) and 0.01 ps (hold). The abstract has 1,196 signal pins,
+all open to the edge, and 2,338 obstructions, and the seven views name the netlist's 1,196 ports.
 
-``make check-views-test`` saw the check fail on the fast corner's flat slack against the slow view
-(largest difference -220.62 ps setup and +177.92 ps hold, 2,189 differences), and on the abstract as
-written, whose 20 obstructions cover the bounding box on every layer and all 1,196 signal pins.
+Cause of the ``rec_tvalid`` difference
+--------------------------------------
+
+The flat session of ``shift`` at SS reads the hold check of ``rec_tvalid`` rising at
+``u_rec_ingress.write_q``'s D pin, through ``remap41361`` and ``_262056_``: data 116.11 ps, clock
+362.76 ps, library hold 4.38 ps, slack -251.03 ps, exactly as in ``func``. The ``shift`` view's hold
+table for rising ``rec_tvalid`` is that of ``func`` plus 4.35 ps in every entry, and its falling table
+is equal. These trials, each a view written from the same routed database, located it:
+
+* With ``scan_en`` at 0 and the ``shift`` clocks, the view agrees with flat. With ``func``'s
+  ``csr_clk`` and ``scan_en`` at 1, it does not. So the difference comes with the scan enable.
+* Case analysis on the flops' SE pins alone gives it, and on the clock gates' SE pins alone does not.
+  By halving the flops, SE at 1 on ``u_rec_ingress.discard_q`` and ``write_q`` together gives it, and
+  on either alone does not. ``discard_q`` feeds ``write_q``'s scan input.
+* Disabling ``_262056_``'s B to Y arc moves the view's figure to the next endpoint (``active_q``,
+  -231.56 ps), equal to flat. The path and endpoint are therefore the same ones that flat timing
+  reports. No data-path arc has a delay near 4.35 ps, and the difference stays without parasitics
+  (3.95 ps) and without derates (4.54 ps).
+* A cut of the routed netlist down to 48 cells, made by bisection and chunk removal with no
+  parasitics, still shows it: flat -105.72 ps, view 109.63 ps at ``scan_en`` 1, both 105.72 ps at 0.
+  It needs the scan link from ``ready_q`` through ``discard_q`` to ``write_q`` with SE high on the
+  last two, the side inputs of the ``rec_tvalid`` path (``ready_q`` and the reset synchronizer into
+  the gate that drives ``rec_tready``, and ``write_q``'s inverted output), and the output buffer of
+  ``rec_tready``. With that buffer driving an internal net instead of the port, the view agrees with
+  flat.
+
+The flat slack is the reference, and the two agree on the same netlist in every case without the scan
+link, so the extra 4.35 ps comes from the layout tool's timing-view writer. Output loads, input slews,
+timing the design before writing the view and writing it twice changed nothing in the cut. The view
+is not mended, and the difference stands in the pending list (``view_shift_rec_tvalid_hold``, bound
+4.5 ps). The cut, its generator and the comparison are kept with the tool notes.
+
+Test of the check
+-----------------
+
+``make check-views-test`` saw the check fail on the fast corner's flat slack against the slow view,
+on the abstract as written, on the three ``shift`` differences without a pending list, with the row's
+bound lowered to 0.5 ps, and on a pending view row that names a port without a difference.
 
 Earlier run
 -----------

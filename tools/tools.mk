@@ -73,4 +73,25 @@ equiv-final-test: equiv-final
 	grep -q "Verdict: NOT-EQUIVALENT" $(EQ_FINAL_DIR)_faulty/eqcheck.log
 	@echo "equiv-final-test: the changed gate was caught"
 
+# laypnr's timing-view writer against flat timing on a 48-cell cut of the routed netlist, with
+# scan_en low and high: fails while the view's hold of rec_tvalid differs from flat by over 1 ps
+VIEW_CASE_DIR := build/views/writer_case
+.PHONY: view-writer-case view-writer-cut
+view-writer-case:
+	@mkdir -p $(VIEW_CASE_DIR)
+	for enable in 0 1; do \
+		VIEW_LIBS='$(call view_libs,SS)' NETLIST=tools/view_writer_case.v SCAN_ENABLE=$$enable \
+			VIEW_FILE=$(VIEW_CASE_DIR)/case_$$enable.lib $(PNR) -threads 1 tools/view_writer_case.tcl \
+			> $(VIEW_CASE_DIR)/case_$$enable.log 2>&1 || exit 2; \
+	done
+	python3 -c 'import re, sys; \
+	rows = []; \
+	[rows.append((float(re.search(r"^flat rec_tvalid hold (\S+)", open(f"$(VIEW_CASE_DIR)/case_{e}.log").read(), re.M).group(1)), \
+	  float(re.search(r"pin\(\"rec_tvalid\"\).*?hold_rising.*?values\(\"([-0-9.]+)", open(f"$(VIEW_CASE_DIR)/case_{e}.lib").read(), re.S).group(1)))) for e in (0, 1)]; \
+	[print(f"view-writer-case: scan_en {e}: flat hold slack {f:.2f} ps, view hold {v:.2f} ps") for e, (f, v) in enumerate(rows)]; \
+	sys.exit(2 if any(abs(f) == float("inf") for f, v in rows) else 1 if any(abs(f + v) > 1 for f, v in rows) else 0)'
+
+view-writer-cut: build/handoff/sra.v
+	python3 tools/view_writer_cut.py $< $(call view_libs,SS) > tools/view_writer_case.v
+
 .DEFAULT_GOAL := $(tools_goal)

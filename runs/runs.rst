@@ -170,14 +170,15 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 99,941 (die_area_um2)
      - layout rebuilt at commits 0c0d8ce and 8014458, the same as 5f508a5's, W = 16
    * - views (views.rst)
-     - hand-off views of the signed-off layout
-     - view within 0.73 ps of flat at every port
+     - hand-off views of the signed-off layout of commit fd208b1
+     - view within 0.83 ps of flat at every port
      -
-     - view within 0.01 ps of flat at every port
+     - view within 0.01 ps of flat at every port but ``rec_tvalid`` in ``shift`` (4.35 ps below flat
+       at SS, pending)
      -
      -
      -
-     - layout rebuilt at commit 0c0d8ce, the same as 5f508a5's
+     - views written in ``make signoff`` at fd208b1; earlier runs on the layouts of 0c0d8ce and 015a355
    * - outline_1019 (outline_1019.rst)
      - GDS, trial outline of 1,019 rows
      - -13.4

@@ -121,8 +121,11 @@ Open, and listed in signoff/pending (both are the project's own rows, which sign
   repairs close (+10.7 ps routed in the flow, +12.1 ps in sign-off). The placement gate of CI passes on
   this row. An earlier CI run, of fb47038, stopped at that gate before the row existed.
 
-CI of d600f32 from a clean clone (37 min) stopped at the view check with exit 2, before the view row
-existed.
+CI passed from a clean clone of 3560c35 with an empty HOME in 46 min (10:28 to 11:14 on 2026-12-24):
+model tests, function checks, the layout with the same routed timing (+10.7 ps setup SS, +12.0 ps
+hold FF), both gates, the floorplan and view checks with their tests, both proofs and the early
+sign-off. The later commit 37ee1b5 only adds the view writer's case to tools/. CI of d600f32 had
+stopped at the view check, before the view row existed.
 
 Known weaknesses:
 
@@ -199,7 +202,7 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
 committed files. `make ci` took 22 to 30 minutes on 4 threads from clean checkouts of earlier
-commits; at d600f32 it stopped after 37 minutes at the view check (see "What is open").
+commits, and 46 minutes at 3560c35.
 `make signoff` runs outside CI and alone: at commit fd208b1 it took 20 min 40 s to redo the layout
 from synthesis, 2 h 56 min for the sign-off run on 12 cores (`SIGNOFF_CORES`) and 34 minutes for the
 own checks and their tests; earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run

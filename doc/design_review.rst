@@ -178,8 +178,11 @@ target and vertex. Whether a run passes is recorded in runs/, not here.
        taken in the cycle the run began was destroyed.
      - medium
      - Each input closes at its next batch boundary, the run starts when no result is outstanding, and
-       afterwards both expected batch numbers are ``RESTART_BATCH``.
-     - ``csr_bist``
+       afterwards both expected batch numbers are ``RESTART_BATCH``. The run drops every batch that
+       the record input has not begun, and the descriptor input drops the beats of such a batch
+       instead of writing them, so that descriptors two batches ahead, whose next buffer only a
+       dropped batch holds, still reach their batch end.
+     - ``csr_bist``, ``bist_drop``
    * - C8
      - ``mbist_start`` held high through a core reset looked like a rising edge, and a pending request
        across a reset was unspecified.

@@ -212,9 +212,18 @@ The BIST controller runs March C- (ten operations at each of 256 addresses, of w
 macros take the first 128) on all 20 macros at once. A run is requested by a rising edge of
 ``mbist_start``, sampled on ``clk``, or by writing 1 to ``CTRL.BIST_START`` (bit 1 at 0x004). From
 the request on, each stream input closes at the end of its current batch. The descriptor input also
-stays open while the record input has begun a batch whose descriptors are still to come. The run
-starts once both inputs are closed and no result is outstanding. A batch that only the descriptor
-input has begun is dropped, and the host sends it again from ``RESTART_BATCH``. A core reset cancels
+stays open while the record input has begun a batch whose descriptors are still to come. The record
+input begins no batch after the request, so the run keeps the batches that the record input has
+begun and drops every later one: batches that only the descriptor input has begun, up to two ahead
+of the records. From the second cycle after the request, the descriptor input drops the beats of
+a dropped batch instead of writing them, both those waiting in its ingress register and those that
+it takes up to its batch end, so it never waits for a table buffer that a dropped batch holds.
+Dropped beats are not counted in ``DESC_DISCARDED`` and do not set ``STATUS.DESC_DISCARD``. Beats of a
+dropped batch written before then go with the table contents. The run starts once both inputs are
+closed and no result of a kept batch is outstanding. The host sends the dropped batches again from
+``RESTART_BATCH``, which may name one of them, and each is then taken whole and once. The beat that
+each input was offered when it closed is taken after the run and discarded and counted unless it
+is of the ``RESTART_BATCH`` batch. A core reset cancels
 a pending request, and a request while a run is pending or running is ignored and leaves
 ``mbist_done`` as it is. ``mbist_done`` falls at the request and rises when the run ends, and
 ``mbist_fail`` is valid while ``mbist_done`` is high. ``STATUS.BIST_DONE`` (bit 3) and
@@ -225,7 +234,11 @@ at ``RESTART_BATCH`` as after a core reset, loading it at the edge at which ``mb
 On the idle block, ``mbist_done`` rose 2,568 cycles of ``clk`` (1.83 us) after the rising edge of
 ``mbist_start``, 2,560 of them in the March sequence. This is the BIST simulation of the routed
 netlist, which counted 2,564 cycles from the end of a four-cycle start pulse. With traffic, the
-batches in flight drain first.
+batches in flight drain first. In the testbench run ``bist_drop`` (RTL), with the descriptors two
+batches ahead of the records, ``mbist_done`` rose 2,571 cycles after the last result of the batch that
+the record input was in, and after a request between record batches with two descriptor batches
+written and a third begun, 2,680 and 2,682 cycles after the request, which includes the descriptor
+input taking and dropping the rest of its batch.
 
 ``BIST_RESULT`` (0x014) holds a fail flag for each macro from the last completed run. A core reset
 clears it, and a register reset leaves it.

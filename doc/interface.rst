@@ -206,7 +206,8 @@ ignored with OKAY. ``wstrb`` is ignored, and every write is a full word.
      - ``DESC_DISCARDED``
      - RO
      - 0
-     - descriptor beats discarded, counted as they leave the ingress register
+     - descriptor beats discarded, counted as they leave the ingress register; beats that a memory
+       BIST run drops are not counted
    * - 0x038
      - ``STALL_CYCLES``
      - RO
@@ -321,12 +322,21 @@ Where two requests meet on one resource, the outcome is as below.
      - from the request on, each stream input closes at the end of its current batch, and the
        descriptor input takes at most one beat in two while it waits for that end. The descriptor
        input also stays open while the record input has begun a batch whose descriptors are still to
-       come. The run starts once both inputs are closed and no result is outstanding. A batch that
-       only the descriptor input has begun is dropped, and the host sends it again from
-       ``RESTART_BATCH``. The run destroys the table contents, so afterwards both buffers are free,
-       and both expected batch numbers are loaded from ``RESTART_BATCH`` at the edge at which
-       ``mbist_done`` rises, as after a core reset. A request while a run is pending or running is
-       ignored and leaves ``mbist_done`` as it is. A core reset cancels a pending request.
+       come. The record input begins no batch after the request, so the run keeps the batches that it
+       has begun and drops every later one, however far the descriptors run ahead. From the second
+       cycle after the request, a descriptor beat of a dropped batch, whether it waits in the
+       descriptor ingress register or is taken before the input's batch end, is dropped and never
+       written, so the descriptor input reaches that end without a table buffer. Dropped beats are
+       not counted in ``DESC_DISCARDED`` and do not set ``STATUS.DESC_DISCARD``. Beats of a dropped
+       batch written before then go with the table contents. The run starts once both inputs are
+       closed and no result of a kept batch is outstanding. The host sends the dropped batches
+       again from ``RESTART_BATCH``, which may name one of them. The run destroys the table
+       contents, so afterwards both buffers are free, and both expected batch numbers are loaded
+       from ``RESTART_BATCH`` at the edge at which ``mbist_done`` rises, as after a core reset. The
+       beat that each input was offered when it closed is taken after the run like any other, and is
+       discarded and counted unless it is of the ``RESTART_BATCH`` batch. A request while a run is
+       pending or running is ignored and leaves ``mbist_done`` as it is. A core reset cancels a
+       pending request.
    * - result stream
      - ``res_tready`` low
      - results wait in the result FIFO. When the FIFO cannot take a group, the gain stage and then the

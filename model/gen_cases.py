@@ -545,6 +545,32 @@ def case_csr_bist():
     return case
 
 
+def case_bist_ahead():
+    # descriptors two batches ahead when a memory BIST request comes: batch 2 of one vertex lets the
+    # descriptor input reach batch 3 while the records are early in batch 0. Batches 10 and 11 are
+    # sent after the run from RESTART_BATCH 10; the run that restarts at 3 sends batch 3 again.
+    case = Case("bist_ahead", 21, "batches 0, 1, 2, 3 of 163, 71, 1 and 24 vertices of degree 8, then 10 "
+                "and 11, for memory BIST requests with the descriptors two batches ahead")
+    for number, size in ((0, 163), (1, 71), (2, 1), (3, 24), (10, 40), (11, 33)):
+        batch = case.batch(size, number)
+        for slot in range(size):
+            case.vertex(batch, slot, 8)
+    return case
+
+
+def case_bist_between():
+    # batch 0 whole, then the descriptors of batches 1 to 3 ahead of any record of batch 1
+    case = Case("bist_between", 22, "batches 0 to 3 of 20 to 80, 2 to 80, 2 to 80 and 20 to 80 vertices of "
+                "degrees 1 to 16, then 10 and 11, for memory BIST requests between record batches")
+    rng = case.rng
+    for number, smallest in ((0, 20), (1, 2), (2, 2), (3, 20), (10, 20), (11, 20)):
+        size = rng.randint(smallest, 80)
+        batch = case.batch(size, number)
+        for slot in range(size):
+            case.vertex(batch, slot, rng.randint(1, 16))
+    return case
+
+
 def tie_vertices(case, batch, slots):
     rng = case.rng
     for slot in slots:
@@ -682,6 +708,8 @@ CASE_BUILDERS = {
     "reset_core": case_reset_core,
     "reset_csr": case_reset_csr,
     "csr_bist": case_csr_bist,
+    "bist_ahead": case_bist_ahead,
+    "bist_between": case_bist_between,
     "random_1": lambda: case_random("random_1", 101, False, 0),
     "random_2": lambda: case_random("random_2", 202, True, 3),
 }
@@ -689,8 +717,18 @@ CASE_BUILDERS = {
 
 # expected values
 
+BATCHES_DROPPED = ("bist_ahead", "bist_between")
+
 def expect_case(case):
     desc, rec = case.streams()
+    if case.name in BATCHES_DROPPED:
+        # the runs decide which batches a memory BIST run drops, so every batch is listed and the
+        # counters are left to the bench's own counts
+        expected = []
+        for batch in case.batches:
+            expected += sra.batch_results(batch.number, batch.descriptors, batch.records()).results
+        counters = {name: sra.NOT_PREDICTED for name, _ in sra.COUNTERS}
+        return desc, rec, expected, counters
     if case.name != "reset_core":
         outcome = sra.run(desc, rec)
         return desc, rec, outcome.expected(), outcome.counters
@@ -805,6 +843,9 @@ def main(argv=None):
         parser.error(f"unknown case {', '.join(unknown)}")
     for name in args.cases or CASE_BUILDERS:
         expected, counters = write_case(CASE_BUILDERS[name](), args.out / name)
+        if counters["RECORDS"] == sra.NOT_PREDICTED:
+            print(f"{name}: {len(expected)} results listed, counters left to the bench")
+            continue
         print(f"{name}: {len(expected)} results, {counters['RECORDS']} records, "
               f"{counters['SPILLED']} spilled, {counters['OVERFLOWS']} overflowed")
     return 0

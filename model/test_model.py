@@ -474,6 +474,14 @@ def test_case_files_decode_to_the_model():
             predicted = {key: value for key, value in outcome.counters.items() if "DISCARDED" not in key}
             assert predicted == {key: counters[key] for key in predicted}
             continue
+        if name in gen_cases.BATCHES_DROPPED:
+            case = gen_cases.CASE_BUILDERS[name]()
+            listed = []
+            for batch in case.batches:
+                listed += sra.batch_results(batch.number, batch.descriptors, batch.records()).results
+            assert meta[3] == len(case.batches) and expected == listed, name
+            assert set(counters.values()) == {sra.NOT_PREDICTED}, name
+            continue
         outcome = sra.run(desc, rec)
         assert meta[3] == len(outcome.batches), name
         assert outcome.expected() == expected, name

@@ -11,6 +11,7 @@ module desc_ingress (
   input  logic [7:0]   restart_batch,
   input  logic         bist_hold,
   input  logic         record_waiting,
+  input  logic         drop_expected,
   input  logic         bist_clear,
   output logic [1:0]   write_valid,
   output logic [1:0]   write_parity,
@@ -28,6 +29,7 @@ module desc_ingress (
   output logic [7:0]   port_next,
   output logic         port_end,
   output logic         port_in_batch,
+  output logic [7:0]   expected_batch,
   output logic         busy
 );
 
@@ -95,6 +97,7 @@ module desc_ingress (
   logic        request;
   logic        issue;
   logic        discard;
+  logic        drop;
   logic        consume;
   logic [7:0]  batch_of_parity;
   logic [9:0]  slot_of_parity;
@@ -124,10 +127,14 @@ module desc_ingress (
   // a beat still in a write register is counted in the status only once it is written
   assign slot = slot_of_parity + 10'(pending[0]) + 10'(pending[1]);
 
+  // a beat of the expected batch is dropped, not written, once the memory BIST run is known to drop
+  // that batch (drop_expected), so that it never waits for a buffer that only a dropped batch holds.
+  // it counts as taken in sequence, not as a discarded beat.
   assign request = head_valid & in_sequence & buffer_open;
-  assign issue = request & write_free[write_turn];
+  assign drop = head_valid & in_sequence & drop_expected;
+  assign issue = request & ~drop_expected & write_free[write_turn];
   assign discard = head_valid & ~in_sequence;
-  assign consume = issue | discard;
+  assign consume = issue | discard | drop;
 
   // the table's write grant follows the gain-stage reads late in the cycle, so it selects
   // at the register inputs and the gates open on the request alone
@@ -242,10 +249,12 @@ module desc_ingress (
       port_next <= restart_batch;
     end else begin
       in_batch <= port_in_batch;
-      expected <= expected + 8'(issue & head_last);
+      expected <= expected + 8'((issue | drop) & head_last);
       port_next <= port_next + 8'(port_end);
     end
   end
+
+  assign expected_batch = expected;
 
   // table status per buffer; the gate opens while a write register holds a beat of the
   // buffer, the grants pick the update. Two beats written together in one buffer are of one batch.

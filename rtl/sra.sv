@@ -146,6 +146,8 @@ module sra (
   logic [7:0]             descriptor_next;
   logic                   descriptor_end;
   logic                   descriptor_in_batch;
+  logic [7:0]             descriptor_expected;
+  logic                   descriptor_drop;
   logic                   descriptor_busy;
 
   logic                   chunk_valid;
@@ -357,6 +359,7 @@ module sra (
     .restart_batch    (restart_batch),
     .bist_hold        (bist_hold),
     .record_waiting   (record_waiting),
+    .drop_expected    (descriptor_drop),
     .bist_clear       (bist_clear),
     .write_valid      (write_valid),
     .write_parity     (write_parity),
@@ -374,6 +377,7 @@ module sra (
     .port_next        (descriptor_next),
     .port_end         (descriptor_end),
     .port_in_batch    (descriptor_in_batch),
+    .expected_batch   (descriptor_expected),
     .busy             (descriptor_busy)
   );
 
@@ -657,6 +661,24 @@ module sra (
   assign record_waiting = (record_in_batch_q & (descriptor_end ? descriptor_behind_record : descriptor_at_record))
                         | ((record_expected != record_next_q)
                            & (descriptor_end ? descriptor_behind_expected : descriptor_at_expected));
+
+  // batches that the run drops
+  // the record port begins no batch from the second cycle of the hold on, since its ready is a
+  // register that has by then seen the hold, so from that cycle the batches that the run keeps are
+  // those before record_next_q, and record_next_q itself while the record port is in it. The
+  // descriptor ingress drops the beats of a later batch instead of writing them: such a batch may
+  // wait for a buffer that only another dropped batch holds, which is never freed before the run.
+  // The descriptor ingress's expected batch lies at most two batches ahead of record_next_q and at
+  // most two behind it, so the sign of the 8-bit difference tells ahead from behind.
+  logic       hold_settled_q;
+  logic [7:0] descriptor_ahead;
+
+  always_ff @(posedge clk)
+    hold_settled_q <= ~core_reset & bist_hold;
+
+  assign descriptor_ahead = descriptor_expected - record_next_q;
+  assign descriptor_drop = bist_hold & hold_settled_q & ~descriptor_ahead[7]
+                         & ((descriptor_ahead != 8'd0) | ~record_in_batch_q);
 
   // idle for the memory BIST
   // a buffer may still hold a batch that only the descriptor port has begun, which the run discards.

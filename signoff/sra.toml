@@ -78,3 +78,10 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/one_compaction_in_flight.patch"
 fails = "bench:run/test=peak"
+
+# a descriptor ingress that never drops the beats of a batch that the memory BIST run drops keeps
+# waiting for a table buffer with the descriptors two batches ahead, so the run never starts, which
+# the bench holds to a bound in the bist_drop scenes at the end of the csr_bist run
+[[fault]]
+patch = "tests/faults/bist_no_drop.patch"
+fails = "bench:run/test=csr_bist"

@@ -179,6 +179,14 @@ module sra_tb;
   int   res_age = 0;
   int   res_beats = 0;
 
+  // a host that sends again from RESTART_BATCH after a memory BIST run: once the beat that it offered
+  // before the run is taken, each stream goes on from the beat given (-1: no jump pending)
+  int   rec_jump_at = -1, rec_jump_to = 0, desc_jump_at = -1, desc_jump_to = 0;
+
+  // from a BIST request to mbist_done, each input may take beats of one batch only (-1: none)
+  bit   bist_closing = 1'b0;
+  int   bist_rec_batch = -1, bist_desc_batch = -1;
+
   // expected batch number of each stream, as the block keeps it
   logic [7:0] restart_value = 8'd0;
   logic [7:0] rec_expected = 8'd0, desc_expected = 8'd0;
@@ -239,7 +247,7 @@ module sra_tb;
       return 1'b0;
     end
     if (batch_closed[b]) begin
-      fail($sformatf("result of batch %0d, which was cut by the core reset, after that reset: %s", b, result_text(r)));
+      fail($sformatf("result of batch %0d, which a core reset cut or a memory BIST run dropped: %s", b, result_text(r)));
       return 1'b0;
     end
     if (result_seen[index]) begin
@@ -361,7 +369,13 @@ module sra_tb;
         count_rec_beat(rec_mem[rec_sent]);
         for (int i = 0; i < 8; i++) if (rec_mem[rec_sent][512 + 8 * i]) batch_records[rec_mem[rec_sent][587:580]]++;
         if (rec_mem[rec_sent][576]) rec_last_at[rec_mem[rec_sent][587:580]] = cycle;
+        if (bist_closing && !mbist_done && int'(rec_mem[rec_sent][587:580]) != bist_rec_batch)
+          fail($sformatf("the record input took a beat of batch %0d after the BIST request", rec_mem[rec_sent][587:580]));
         rec_sent++;
+        if (rec_sent == rec_jump_at) begin
+          rec_sent = rec_jump_to;
+          rec_jump_at = -1;
+        end
       end else begin
         count_rec_beat(rec_inject_beat);
         rec_inject_taken++;
@@ -376,7 +390,13 @@ module sra_tb;
       last_progress = cycle;
       if (desc_offer_case) begin
         count_desc_beat(desc_mem[desc_sent]);
+        if (bist_closing && !mbist_done && int'(desc_mem[desc_sent][139:132]) != bist_desc_batch)
+          fail($sformatf("the descriptor input took a beat of batch %0d after the BIST request", desc_mem[desc_sent][139:132]));
         desc_sent++;
+        if (desc_sent == desc_jump_at) begin
+          desc_sent = desc_jump_to;
+          desc_jump_at = -1;
+        end
       end else begin
         count_desc_beat(desc_inject_beat);
         desc_inject_taken++;
@@ -1735,6 +1755,183 @@ module sra_tb;
     while (!failed && !(inputs_done() && batches_done(0, batch_count - 1))) tick();
     finish_run(1'b0);
     bist_fault_runs();
+    if (!failed) bist_drop_run();
+  endtask
+
+  // Memory BIST requests while the descriptor input runs ahead of the records. The run drops every
+  // batch that the record input has not begun, so it must start once the record input's batch has
+  // drained, and afterwards both streams take batches whole from RESTART_BATCH. Scene "ahead": the
+  // descriptors of batches 0 and 1 are written and those of batches 2 and 3 wait in the descriptor
+  // ingress register while the records are early in batch 0, which runs at one beat in twenty until
+  // the request and at line rate after it. Scene "between": batch 0 is done, the descriptors of
+  // batches 1 and 2 are written and two of batch 3 wait, and no record of batch 1 has been offered.
+  localparam int BIST_START_BOUND = 3000;
+
+  int bist_wait_max = 0;
+
+  task automatic bist_drop_scene(input string folder, input bit between, input bit by_pin, input logic [7:0] restart);
+    int waited, kept, restart_index, quiet;
+    longint drained_at;
+    string what;
+
+    what = $sformatf("%s, request by %s, RESTART_BATCH %0d", between ? "descriptors ahead between batches" :
+                     "descriptors two batches ahead", by_pin ? "mbist_start" : "BIST_START", restart);
+
+    // both domains from reset, with RESTART_BATCH 0 and IRQ_ENABLE 0
+    checks_on = 1'b0;
+    csr_checks_on = 1'b0;
+    rec_limit = 0;
+    desc_limit = 0;
+    ticks(4);
+    case_dir = {cases_root, "/", folder};
+    load_case(1);
+    if (failed) return;
+    if (batch_count != 6 || batch_number[3] != 8'd3 || batch_number[4] != 8'd10) begin
+      fail($sformatf("%s: the case must hold batches 0 to 3, 10 and 11", folder));
+      return;
+    end
+    rec_sent = 0;
+    desc_sent = 0;
+    rec_taken = 0;
+    desc_taken = 0;
+    rec_offer_serial = -1;
+    desc_offer_serial = -1;
+    rec_jump_at = -1;
+    desc_jump_at = -1;
+    results_total = 0;
+    res_beats = 0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      cleared[i] = 0;
+      added[i] = 0;
+    end
+    restart_value = 8'd0;
+    ready_mode = 0;
+    gate_records = 1'b0;
+    desc_gap_percent = 0;
+    pause_longest = 1;
+    cycle_limit = cycle + 300000;
+    last_progress = cycle;
+    apply_reset();
+    if (failed) return;
+
+    // batches 1 to 3 are dropped, and so are 10 and 11 when the host sends batch 3 again
+    restart_index = restart == 8'd3 ? 3 : 4;
+    for (int b = 1; b < batch_count; b++)
+      if (b < restart_index || (restart == 8'd3 && b >= 4)) begin
+        batch_closed[batch_number[b]] = 1'b1;
+        batch_optional[batch_number[b]] = 1'b1;
+      end
+
+    if (!between) begin
+      rec_gap_percent = 95;
+      rec_limit = rec_total;
+      desc_limit = desc_total;
+      waited = 0;
+      while (!failed && !(desc_sent == desc_start[3] + 1 && !desc_tready)) begin
+        tick();
+        if (++waited > 2000) fail($sformatf("%s: batch 3's first descriptor was not taken with desc_tready low after it", what));
+      end
+      if (failed) return;
+      ticks(25);
+      if (desc_sent != desc_start[3] + 1 || desc_tready || rec_sent >= rec_end[0] || rec_sent < rec_start[0] + 4) begin
+        fail($sformatf("%s: at the request the bench needs batch 3 begun at the descriptor input and batch 0 at the records (descriptors %0d, records %0d)",
+                       what, desc_sent, rec_sent));
+        return;
+      end
+      kept = 0;
+    end else begin
+      rec_gap_percent = 0;
+      rec_limit = rec_end[0];
+      desc_limit = desc_end[0];
+      while (!failed && !(inputs_done() && batches_done(0, 0))) tick();
+      desc_limit = desc_total;
+      quiet = 0;
+      waited = 0;
+      while (!failed && quiet < 32) begin
+        tick();
+        quiet = desc_tready ? 0 : quiet + 1;
+        if (++waited > 2000) fail($sformatf("%s: the descriptor input did not stop", what));
+      end
+      if (failed) return;
+      if (desc_sent != desc_start[3] + 2) begin
+        fail($sformatf("%s: the descriptor input stopped after beat %0d, the scene needs two of batch 3 taken (beat %0d)", what,
+                       desc_sent, desc_start[3] + 2));
+        return;
+      end
+      kept = -1;
+    end
+
+    // the request; from it on, each input may finish only the batch that it is in
+    set_restart_batch(restart, what);
+    if (failed) return;
+    bist_rec_batch = kept;
+    bist_desc_batch = 3;
+    bist_closing = 1'b1;
+    done_must_stay_low = !between;
+    if (by_pin) begin
+      mbist_start = 1'b1;
+      ticks(4);
+      mbist_start = 1'b0;
+    end else expect_write(CTRL, BIST_START, OKAY, {what, ": BIST_START"});
+    rec_gap_percent = 0;
+    rec_pause = 0;
+    rec_limit = rec_total;
+    if (failed) return;
+
+    // the run starts once batch 0's results have left
+    if (!between) while (!failed && !batches_done(0, 0)) tick();
+    done_must_stay_low = 1'b0;
+    drained_at = cycle;
+    long_wait = 1'b1;
+    waited = 0;
+    while (!failed && !mbist_done_seen) begin
+      tick();
+      if (++waited > BIST_START_BOUND)
+        fail($sformatf("%s: mbist_done did not rise within %0d cycles of %s", what, BIST_START_BOUND,
+                       between ? "the request" : "batch 0's last result"));
+    end
+    long_wait = 1'b0;
+    last_progress = cycle;
+    if (failed) return;
+    if (mbist_fail) fail($sformatf("%s: mbist_fail is high", what));
+    $display("bist_drop: %s: mbist_done rose %0d cycles after %s", what, cycle - drained_at,
+             between ? "the request" : "batch 0's last result");
+    if (cycle - drained_at > bist_wait_max) bist_wait_max = int'(cycle - drained_at);
+    bist_closing = 1'b0;
+
+    // the host sends again from RESTART_BATCH, after the beat that it offers is taken
+    if (rec_tvalid && rec_offer_case && rec_sent != rec_start[restart_index]) begin
+      rec_jump_at = rec_sent + 1;
+      rec_jump_to = rec_start[restart_index];
+    end else if (!(rec_tvalid && rec_offer_case)) rec_sent = rec_start[restart_index];
+    if (desc_tvalid && desc_offer_case && desc_sent != desc_start[restart_index]) begin
+      desc_jump_at = desc_sent + 1;
+      desc_jump_to = desc_start[restart_index];
+    end else if (!(desc_tvalid && desc_offer_case)) desc_sent = desc_start[restart_index];
+    if (restart == 8'd3) begin
+      rec_limit = rec_end[3];
+      desc_limit = desc_end[3];
+    end
+    bist_results(what);
+    expect_write(STATUS, 32'h08, OKAY, {what, ": W1C BIST_DONE"});
+    if (failed) return;
+
+    while (!failed && !(inputs_done() && rec_jump_at < 0 && desc_jump_at < 0
+                        && batches_done(restart_index, restart == 8'd3 ? 3 : batch_count - 1))) tick();
+    finish_run(1'b1);
+  endtask
+
+  // the five scenes in turn, or only the one that +bist_scene=1..5 names; the csr_bist run ends with
+  // them, and +test=bist_drop runs them alone
+  task automatic bist_drop_run();
+    int only;
+    if (!$value$plusargs("bist_scene=%d", only)) only = 0;
+    if (!failed && only inside {0, 1}) bist_drop_scene("bist_ahead", 1'b0, 1'b0, 8'd10);
+    if (!failed && only inside {0, 2}) bist_drop_scene("bist_ahead", 1'b0, 1'b1, 8'd10);
+    if (!failed && only inside {0, 3}) bist_drop_scene("bist_between", 1'b1, 1'b0, 8'd10);
+    if (!failed && only inside {0, 4}) bist_drop_scene("bist_between", 1'b1, 1'b1, 8'd10);
+    if (!failed && only inside {0, 5}) bist_drop_scene("bist_ahead", 1'b0, 1'b0, 8'd3);
+    if (!failed) $display("FIGURE bist_drop_wait_cycles_max %0d", bist_wait_max);
   endtask
 
   // BIST runs on the idle block with faults injected into the macro models (sram_fault). In run k,
@@ -1787,10 +1984,10 @@ module sra_tb;
       added[i] = 0;
     end
     if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
-    case_dir = {cases_root, "/", test_name == "random" ? "random_1" : test_name};
+    case_dir = {cases_root, "/", test_name == "random" ? "random_1" : test_name == "bist_drop" ? "bist_ahead" : test_name};
 
     if (!(test_name inside {"workload", "throughput", "spill_few", "spill_capacity", "parity_stay", "spill_distinct", "drain_stop",
-                            "reset_core", "reset_csr", "csr_bist", "random", "random_1", "random_2", "peak"})) begin
+                            "reset_core", "reset_csr", "csr_bist", "bist_drop", "random", "random_1", "random_2", "peak"})) begin
       fail($sformatf("unknown run '+test=%s'", test_name));
     end
 
@@ -1828,6 +2025,7 @@ module sra_tb;
       end else if (test_name == "reset_core") reset_core_run();
       else if (test_name == "reset_csr") reset_csr_run();
       else if (test_name == "csr_bist") csr_bist_run();
+      else if (test_name == "bist_drop") bist_drop_run();
       else if (test_name == "spill_capacity") spill_capacity_run();
       else if (test_name == "peak") peak_run();
       else if (test_name == "random") random_run();

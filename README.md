@@ -14,6 +14,12 @@ the north-east corner.
 
 ## Targets and results
 
+The RTL, testbench and documents are newer than the layout of the table: a memory BIST request now
+drops the descriptor beats of every batch that the record input has not begun, so that descriptors
+two batches ahead no longer keep the run from starting (doc/interface.rst, memory BIST row; testbench
+`csr_bist`, which ends with the `bist_drop` scenes). The layout of that RTL and its sign-off are not yet
+recorded here; until they are, the figures below are those of commit fd208b1.
+
 Sign-off figures come from the whole sign-off run of `make signoff` at commit fd208b1, which ended
 SIGNOFF PASS with 29 checks and no sign-off item pending (runs/signoff_line_mixed.rst,
 runs/signoff.csv). Figures of the project's own checks come from the same `make signoff`, which ran
@@ -106,7 +112,7 @@ open", none of which is on the pending list.
 
 ## What is open
 
-Open, and listed in signoff/pending (both are the project's own rows, which sign-off ignores):
+Open, and listed in signoff/pending (the project's own rows, which sign-off ignores):
 
 * `view_shift_rec_tvalid_hold`: in the `shift` mode the timing views read `rec_tvalid`'s hold slack
   4.35 ps (SS), 3.09 ps (TT) and 2.41 ps (FF) below flat timing of the routed block, against the view
@@ -117,9 +123,8 @@ Open, and listed in signoff/pending (both are the project's own rows, which sign
   same cut in the same tool (runs/views.rst, tools/README.rst). The view is not mended. The check
   reports the difference and passes with it only while it stays within the row's 4.5 ps and on the
   pessimistic side, and fails on a row that no longer matches.
-* `place_setup_slack`: the placement stage ends at -0.4 ps of setup slack, which the tree and route
-  repairs close (+10.7 ps routed in the flow, +12.1 ps in sign-off). The placement gate of CI passes on
-  this row. An earlier CI run, of fb47038, stopped at that gate before the row existed.
+* `place_setup_slack` was listed while the placement stage of the fd208b1 layout ended at -0.4 ps;
+  the layout of the newer RTL ends placement at +12.9 ps in the flow's timing, so the row is gone.
 
 CI passed from a clean clone of 3560c35 with an empty HOME in 46 min (10:28 to 11:14 on 2026-12-24):
 model tests, function checks, the layout with the same routed timing (+10.7 ps setup SS, +12.0 ps

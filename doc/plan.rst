@@ -581,7 +581,7 @@ margin at the slow corner with LVT cells. SLVT is kept for the compare and selec
 the cells.
 
 The requirements put the block at about 85,000 cells. That figure is an estimate, not a target. The
-netlist that synthesis makes at W = 16 of the RTL of commit fd208b1 has 181,906 cells, 51,244 of them
+netlist that synthesis makes at W = 16 of the RTL of commit 3390163 has 181,310 cells, 51,245 of them
 flops, besides the 20 macros, and the planned size is now this measured count. Sign-off's limits set
 the planned count at 170,000 cells, twice the estimate, and reject a synthesized netlist of more than
 1.5 times that, 255,000 cells.
@@ -593,59 +593,59 @@ the planned count at 170,000 cells, twice the estimate, and reject a synthesized
      - Cells
      - Flops
    * - sorter
-     - 34,946
+     - 34,571
      - 13,633
    * - reducer
-     - 11,743
+     - 11,836
      - 3,830
    * - candidate queue
-     - 21,587
+     - 21,445
      - 5,936
    * - spill manager, landing FIFO aside
-     - 17,261
+     - 17,168
      - 5,288
    * - landing FIFO
-     - 14,167
+     - 14,197
      - 8,401
    * - vertex table, macros aside
-     - 3,831
+     - 3,813
      - 233
    * - gain lanes (8)
-     - 31,981
+     - 31,742
      - 5,592
    * - best candidate (``vertex_best``)
-     - 12,598
+     - 12,524
      - 2,578
    * - result packer
-     - 3,706
+     - 3,710
      - 1,383
    * - registers and counters
-     - 1,997
+     - 2,004
      - 479
    * - memory BIST
-     - 262
-     - 55
+     - 267
+     - 56
    * - chunk builder
-     - 6,183
+     - 6,132
      - 2,303
    * - record ingress
-     - 1,421
+     - 1,422
      - 1,106
    * - descriptor ingress
-     - 1,257
+     - 1,292
      - 416
    * - reset pipes and queue stall
-     - 39
+     - 35
      - 11
    * - inverters on flop outputs
-     - 18,846
+     - 19,071
      - 0
    * - other
      - 81
      - 0
    * - total
-     - 181,906
-     - 51,244
+     - 181,310
+     - 51,245
 
 The counts come from ``python3 scripts/unit_sizes.py build/synth/sra.v --report
 build/synth/sra.cells.txt``, which fails unless the rows add up to the cell, flop and macro totals
@@ -656,7 +656,7 @@ sorter, reducer, spill manager and gain lane rows include their root clock gates
 row also the end-of-batch stages beside them), the sorter and
 reducer rows their occupancy counters, and the memory BIST row the ingress closing and idle logic at
 the top level. The kit's only flop with a scan twin has an inverted output (QN), and synthesis keeps
-every register's polarity, so 18,846 inverters sit directly on flop outputs. They are counted apart.
+every register's polarity, so 19,071 inverters sit directly on flop outputs. They are counted apart.
 The other row holds the 32 scan-out buffers, a tie cell and 48 cells that read and
 feed registers of several units, most of them between the chunk builder and the spill manager.
 

@@ -16,7 +16,7 @@ UNITS = [
     ("best candidate", r"u_vertex_best\."),
     ("result packer", r"u_result_packer\."),
     ("registers and counters", r"u_csr_regs\.|u_csr_counters\.|u_csr_clock\.|csr_clk_en_q"),
-    ("memory BIST", r"u_mbist_ctrl\.|block_idle_q|record_next_q\[|record_in_batch_q"),
+    ("memory BIST", r"u_mbist_ctrl\.|block_idle_q|hold_settled_q|record_next_q\[|record_in_batch_q"),
     ("chunk builder", r"u_chunk_builder\."),
     ("record ingress", r"u_rec_ingress\."),
     ("descriptor ingress", r"u_desc_ingress\."),

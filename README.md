@@ -114,19 +114,23 @@ open", none of which is on the pending list.
 
 Open, and listed in signoff/pending (the project's own rows, which sign-off ignores):
 
-* `view_shift_rec_tvalid_hold`: in the `shift` mode the timing views read `rec_tvalid`'s hold slack
-  4.35 ps (SS), 3.09 ps (TT) and 2.41 ps (FF) below flat timing of the routed block, against the view
-  check's tolerance of 2 ps. The view is the pessimistic side, and every other port of both modes is
-  within 0.83 ps. The extra hold comes from the layout tool's timing-view writer: it appears only with
-  the scan enable high and the scan link from `u_rec_ingress.ready_q` through `discard_q` to `write_q`,
-  and a 48-cell cut of the netlist without parasitics shows it (3.9 ps) against flat timing of the
-  same cut in the same tool (runs/views.rst, tools/README.rst). The view is not mended. The check
-  reports the difference and passes with it only while it stays within the row's 4.5 ps and on the
-  pessimistic side, and fails on a row that no longer matches.
+* `view_func_res_tready_hold` and `view_shift_res_tready_hold`: on the layout of commit 3390163 the
+  timing views of both modes read `res_tready`'s hold slack 3.44 ps (SS), 3.74 ps (TT) and 2.14 ps
+  (FF) below flat timing of the routed block, against the view check's tolerance of 2 ps, with the
+  view the pessimistic side. At SS the view's hold table lies a constant 3.44 ps (data rising) and
+  2.26 ps (data falling) above flat timing at input slews of 0, 40 and 160 ps, so the offset comes
+  from the layout tool's timing-view writer; it is not traced further and the view is not mended
+  (runs/views.rst). The check reports the six differences and passes with them only while each stays
+  within its row's 4 ps and on the pessimistic side, and fails on a row that no longer matches. On the
+  fd208b1 layout the writer's difference was at `rec_tvalid` in `shift` instead (4.35 ps SS), traced to
+  a 48-cell cut (tools/README.rst); its row no longer matched on this layout and is gone.
 * `place_setup_slack` was listed while the placement stage of the fd208b1 layout ended at -0.4 ps;
   the layout of the newer RTL ends placement at +12.9 ps in the flow's timing, so the row is gone.
 
-CI passed from a clean clone of 3560c35 with an empty HOME in 46 min (10:28 to 11:14 on 2026-12-24):
+CI of commit 3390163 from a clean clone with an empty HOME (18:06 to 18:30 on 2026-12-24) passed the
+model tests, the function checks, the layout, both gates and the floorplan check, and stopped at the
+view check on the `res_tready` differences above, before their rows existed; the equivalence proofs
+and the early sign-off did not run. CI passed from a clean clone of 3560c35 with an empty HOME in 46 min (10:28 to 11:14 on 2026-12-24):
 model tests, function checks, the layout with the same routed timing (+10.7 ps setup SS, +12.0 ps
 hold FF), both gates, the floorplan and view checks with their tests, both proofs and the early
 sign-off. The later commit 37ee1b5 only adds the view writer's case to tools/. CI of d600f32 had

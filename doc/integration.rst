@@ -5,9 +5,9 @@ The accumulator is handed to chip integration as one flat hard block, ``sra``, w
 Liberty views, netlist, SPEF and SDC. The chip places eight copies, each beside its gather engine,
 which sits in the block's north-east notch.
 
-Figures without another source were measured by ``make signoff`` on the layout of commit fd208b1
-(routed DEF SHA-256 3b0e9d69...): 1,015 rows, 229,298 standard cells and 20 SRAM macros. The few
-that were not measured again on it name the earlier layout of commit 3ce718d or 015a355.
+Figures without another source were measured by ``make signoff`` on the layout of the RTL of commit
+3390163 (routed DEF SHA-256 8cfdad1b...): 1,015 rows, 229,853 standard cells and 20 SRAM macros. The
+few that were not measured again on it name the earlier layout of commit 3ce718d or 015a355.
 
 Hand-off views
 --------------
@@ -53,14 +53,15 @@ The views' setup and hold checks at the inputs include the block's derates (5% o
 of the clock-to-output and clock tree arcs. Time every ``sra`` instance with the chip's cell derate of
 5% early and late (``set_timing_derate -cell_delay``), which restores them. A derate on timing checks
 must not be applied to it. With that derate, ``make check-views`` found every port's worst setup and
-hold slack in a top holding the view alone within 0.83 ps of the flat routed block's, in both modes at
-all three corners, but one: in ``shift`` the view reads ``rec_tvalid``'s hold slack 4.35 ps (SS),
-3.09 ps (TT) and 2.41 ps (FF) below flat, over the check's tolerance of 2 ps. The view is the
-pessimistic side there. The extra hold comes from the layout tool's view writer, which adds it only
-with the scan enable high and a scan link into ``u_rec_ingress.write_q``, and a 48-cell cut of the
-netlist shows it too (run record "Hand-off views of the routed layout"). The difference stands in the
-pending list with a bound of 4.5 ps, and the check counts any other. The view's figure errs on the
-safe side, so the chip can keep it. Without the derate, the first views read the outputs' setup and
+hold slack in a top holding the view alone within 0.77 ps (setup) and 0.05 ps (hold) of the flat
+routed block's, in both modes at all three corners, but one: in both modes the view reads
+``res_tready``'s hold slack 3.44 ps (SS), 3.74 ps (TT) and 2.14 ps (FF) below flat, over the check's
+tolerance of 2 ps. The view is the pessimistic side there. The view's hold table for ``res_tready``
+lies a constant 3.44 ps (data rising) and 2.26 ps (data falling) above flat timing at every input
+slew tried, so the offset is the layout tool's view writer's; it was not traced further (run record
+"Hand-off views of the routed layout"). The difference stands in the pending list with a bound of
+4 ps for each mode, and the check counts any other. The view's figure errs on the safe side, so the
+chip can keep it. Without the derate, the first views read the outputs' setup and
 hold slack up to 26.6 ps too high at SS.
 
 Both modes hold ``scan_en`` constant, low in ``func`` and high in ``shift``, so neither view times it,
@@ -422,17 +423,17 @@ block leaves.
      - Share of the 3%
      - Left to the chip
    * - ``VDD``
-     - 15.7 mV
-     - 2.24%
-     - 5.3 mV (0.76%)
+     - 14.6 mV
+     - 2.09%
+     - 6.4 mV (0.91%)
    * - ``VSS``
-     - 17.0 mV
-     - 2.43%
-     - 4.0 mV (0.57%)
+     - 16.3 mV
+     - 2.33%
+     - 4.7 mV (0.67%)
 
-The drop is linear in the load, so at peak power the block takes 12.6 mV on ``VDD`` and 13.6 mV on
-``VSS``, and leaves 4.2 mV and 3.2 mV of the 16.8 mV that 2.4% allows. The worst nodes lie at
-(275.8, 134.7) um on ``VDD`` and (340.3, 129.6) um on ``VSS``, in the south-east arm.
+The drop is linear in the load, so at peak power the block takes 11.7 mV on ``VDD`` and 13.0 mV on
+``VSS``, and leaves 5.1 mV and 3.8 mV of the 16.8 mV that 2.4% allows. The worst nodes lie at
+(264.0, 129.3) um on ``VDD`` and (344.5, 140.9) um on ``VSS``, in the south-east arm.
 
 Checks and their limits
 -----------------------
@@ -444,22 +445,22 @@ Checks and their limits
      - Result
      - Run
    * - timing views against the flat block
-     - pass, but for one pending difference: ``rec_tvalid`` hold in ``shift`` 2.41 to 4.35 ps below
-       flat (tolerance 2 ps, pending bound 4.5 ps), the view pessimistic. Every other port within
-       0.83 ps (setup) and 0.01 ps (hold). The check failed as required on a slow view read at the fast
+     - pass, but for the pending differences of ``res_tready`` hold in both modes, 2.14 to 3.74 ps
+       below flat (tolerance 2 ps, pending bound 4 ps), the view pessimistic. Every other port within
+       0.77 ps (setup) and 0.05 ps (hold). The check failed as required on a slow view read at the fast
        corner, on the raw abstract, on the difference without its pending row or beyond a lower bound,
        and on a stale row.
      - ``make check-views check-views-test``
    * - timing of the layout
-     - setup +10.7 ps at SS, hold +12.0 ps at FF, by the layout flow's extraction. Sign-off's timing
-       check read +12.1 ps of setup at SS and +10.3 ps (``func``) and +8.8 ps (``shift``) of hold at FF.
-     - the layout flow's final report, and runs/signoff_line_mixed.rst
+     - setup +8.2 ps at SS, hold +12.1 ps at FF, by the layout flow's extraction. Sign-off's timing
+       check read +11.0 ps of setup at SS and +11.0 ps of hold at FF in both modes.
+     - the layout flow's final report, and runs/signoff_bist_drop.rst
    * - notch free
      - nothing of the block in the notch, pass. Failed as required on a cell and on a wire moved
        into it.
      - a DEF check outside the project
    * - scan chains
-     - 32 chains traced, 1,601 to 1,602 flops, 20 inverting, matching the layout flow's chain list
+     - 32 chains traced, 1,601 to 1,602 flops, 19 inverting, matching the layout flow's chain list
      - ``scripts/scan_chains.py`` on the routed netlist
    * - scan shift
      - 32 chains, at least 256 bits compared on each, none differs
@@ -469,10 +470,10 @@ Checks and their limits
        ``mbist_done`` after 2,564 cycles in both
      - the simulator on the routed netlist, without delays
    * - power
-     - idle 3.3% and quarter load 31.8% of full load (105.0 mW), peak 1.258 times full, pass
+     - idle 3.8% and quarter load 32.1% of full load (106.0 mW), peak 1.256 times full, pass
      - ``make check-power``; document "Power at three loads" gives the method and these figures
    * - static IR drop
-     - ``VDD`` 2.24%, ``VSS`` 2.43% against 3% at 1.25 times peak, pass
+     - ``VDD`` 2.09%, ``VSS`` 2.33% against 3% at 1.25 times peak, pass
      - ``make check-ir``; document "Static IR drop check" gives the method and these figures
 
 The macros have typical models only. Every timing figure through a macro, the macros' power, and the
@@ -483,4 +484,4 @@ extraction, not with sign-off's corner parasitics. ``scan_en`` is not timed in e
 and scan and BIST were simulated without delays. The BIST simulation does not read ``BIST_RESULT``
 (its bit map is the testbench's ``csr_bist`` case on the RTL). The IR check is static and leaves out
 dynamic drop, electromigration and the resistance of bumps and package. The whole sign-off run of
-this layout, in ``make signoff`` at commit fd208b1, ended SIGNOFF PASS (runs/signoff_line_mixed.rst).
+this layout, in ``make signoff`` started at commit 3390163, ended SIGNOFF PASS (runs/signoff_bist_drop.rst).

@@ -3,7 +3,7 @@ Static IR drop check
 
 The supply grid of the block must hold the static drop on each rail, VDD and VSS, to 3% of the supply
 at 1.25 times full-load power. Full load here is the peak draw, the ``peak`` case of line-rate input
-whose spill passes fill the free sorter slots. On the layout of commit fd208b1 it draws 1.258 times the
+whose spill passes fill the free sorter slots. On the layout of the RTL of commit 3390163 it draws 1.256 times the
 standard-cell power of the ``workload`` case (document "Power at three loads", section "Measured
 figures"). The check solves both rails of the final layout with OpenROAD's power grid analysis, fed
 from the bumps that sign-off also uses, and draws a map of each rail. Sign-off judges the drop at the
@@ -158,11 +158,12 @@ All outputs go to ``build/checks/ir``:
 Measured results
 ----------------
 
-The routed layout of commit fd208b1 was measured by ``make check-ir`` inside ``make signoff`` at that
-commit, with the peak power of ``make check-power`` (229,298 cells, 0.1652 W at 1.25 times, with the
-macros 0.2402 W) and the 17 ``VDD`` and 16 ``VSS`` bumps at a 50 um pitch of
+The routed layout of the RTL of commit 3390163 was measured by ``make check-ir`` inside ``make
+signoff`` started at that commit, with the peak power of ``make check-power`` (229,853 cells, 0.1664 W
+at 1.25 times, with the macros 0.2414 W) and the 17 ``VDD`` and 16 ``VSS`` bumps at a 50 um pitch of
 ``flow/power_sources.toml`` (138 and 129 source points). The solver reported the drops below (in mV),
-beside those of the layout of commit 7c6c914, with the same bumps and its own peak power:
+beside those of the layouts of commits 7c6c914 and fd208b1, with the same bumps and each its own peak
+power:
 
 .. list-table::
    :header-rows: 1
@@ -188,26 +189,32 @@ beside those of the layout of commit 7c6c914, with the same bumps and its own pe
      - 17.0 (2.43%)
      - 4.9
      - PASS
+   * - 3390163
+     - 0.2414
+     - 14.6 (2.09%)
+     - 4.8
+     - 16.3 (2.33%)
+     - 4.9
+     - PASS
 
-The check's result lines of the fd208b1 run:
+The check's result lines of the 3390163 run:
 
 .. code-block:: text
 
-   ir_check: VDD worst 15.7 mV (2.24% of 0.70 V), average 4.8 mV, worst of 485907 cell terminals 15.7 mV at clkbuf_3_5__f__052992_ (275.8320, 134.7300), limit 3%: pass
-   ir_check: VSS worst 17.0 mV (2.43% of 0.70 V), average 4.9 mV, worst of 485907 cell terminals 17.0 mV at FILLER_471_6257 (340.3080, 129.6000), limit 3%: pass
-   ir_check: PASS VDD 2.24%, VSS 2.43% against 3% at 1.25x load, all bumps, analysis 414 s
+   ir_check: VDD worst 14.6 mV (2.09% of 0.70 V), average 4.8 mV, worst of 484700 cell terminals 14.6 mV at FILLER_470_4846 (264.0060, 129.3300), limit 3%: pass
+   ir_check: VSS worst 16.3 mV (2.33% of 0.70 V), average 4.9 mV, worst of 484700 cell terminals 16.3 mV at clkbuf_2_2__f__052998_ (344.4660, 140.9400), limit 3%: pass
+   ir_check: PASS VDD 2.09%, VSS 2.33% against 3% at 1.25x load, all bumps, analysis 402 s
 
-The 7c6c914 run took 394 s for the analysis.
+The fd208b1 run took 414 s and the 7c6c914 run 394 s for the analysis.
 
-The maps of the fd208b1 run are runs/sra_ir_vdd.png and runs/sra_ir_vss.png. Both worst points lie in
-the south-east arm under the notch, where the nearest bump of each rail stands about 50 um (``VDD``) and
-60 um (``VSS``) away. The block uses about 75% and 81% of the 3% budget, and the chip's own drop adds
-to it. The mesh was made denser for these bumps (M8 and M9 1.8 um wide at a 6 um pitch, from 1.6 um at
+The maps of the 3390163 run are runs/sra_ir_vdd.png and runs/sra_ir_vss.png. Both worst points lie in
+the south-east arm under the notch. The block uses about 70% and 78% of the 3% budget, and the chip's
+own drop adds to it. The mesh was made denser for these bumps (M8 and M9 1.8 um wide at a 6 um pitch, from 1.6 um at
 10 um), since with the old mesh the same check failed on the layout of commit 7e0954a (run record
 "Batch ends at line rate, bumps at 50 um, and the new layout", section "Bumps and grid").
 
 ``check-ir-test`` fed each rail from its first bump (9 source points) in the same run and failed on
-both rails as required, with ``VDD`` at 60.14% and ``VSS`` at 45.14%, in an analysis of 386 s.
+both rails as required, with ``VDD`` at 60.43% and ``VSS`` at 45.29%, in an analysis of 371 s.
 
 Earlier runs, on the 1,014-row layout of commit 449bc9a with the workload's full-load power and the 55
 bumps per rail that were then written for the first outline, found and removed a fault of the analysis
@@ -339,7 +346,8 @@ Known limits
 The macro current enters each M4 stripe at one node near the macro centre instead of along the whole
 stripe, so the drop at the macro terminal includes some stripe resistance that the silicon spreads out.
 On the layout of commit 449bc9a the worst node of each rail was such a terminal. On that of fd208b1 the
-worst macro terminal takes 11.9 mV on ``VDD`` and 8.0 mV on ``VSS``, below the worst cell terminals. Of
+worst macro terminal took 11.9 mV on ``VDD`` and 8.0 mV on ``VSS``, below the worst cell terminals; it
+was not read on the layout of 3390163. Of
 the macros inspected in ``write_pg_spice`` on the layout of 449bc9a,
 ``u_vertex_table.buffers[0].banks[0].u_sram.u_macro`` has links to all 28 VDD stripes, and
 ``u_spill_manager.g_macro[0].u_sram.u_macro`` to 109 of its 110. The other macros and the VSS pins were

@@ -154,8 +154,8 @@ through the record rate.
 Measured figures
 ----------------
 
-The routed layout of commit fd208b1 (229,298 standard cells, 20 macros) was measured by ``make
-check-power`` inside ``make signoff`` at that commit, with powers in mW:
+The routed layout of the RTL of commit 3390163 (229,853 standard cells, 20 macros) was measured by
+``make check-power`` inside ``make signoff`` started at that commit, with powers in mW:
 
 .. list-table::
    :header-rows: 1
@@ -169,45 +169,43 @@ check-power`` inside ``make signoff`` at that commit, with powers in mW:
      - Macros, left out
    * - idle
      - 0.000
-     - 3.484
-     - 0.431
-     - 0.343
-     - 2.710
+     - 4.008
+     - 0.433
+     - 0.364
+     - 3.211
      - 2.578
    * - quarter
      - 2.000
-     - 33.375
-     - 13.251
-     - 8.817
-     - 11.308
-     - 4.348
+     - 33.999
+     - 13.258
+     - 8.962
+     - 11.779
+     - 4.349
    * - full
      - 7.979
-     - 105.028
-     - 46.851
-     - 30.811
-     - 27.367
-     - 8.751
+     - 105.978
+     - 46.954
+     - 31.435
+     - 27.589
+     - 8.759
    * - peak
      - 7.676
-     - 132.141
-     - 61.436
-     - 35.740
-     - 34.965
-     - 10.603
+     - 133.127
+     - 61.544
+     - 36.518
+     - 35.065
+     - 10.610
 
-Idle is 0.033 of full load and quarter load 0.318, and none of the 20 macros had ``clk`` or ``ce_in``
-active at idle, so the check passed (``power_loads: PASS idle 3.3% and quarter load 31.8% of full load
-(105.028 mW), no macro enabled at idle``). The peak window draws 1.258 times the full-load standard-cell power. The share
-of each unit was not broken down.
+Idle is 0.038 of full load and quarter load 0.321, and none of the 20 macros had ``clk`` or ``ce_in``
+active at idle, so the check passed (``power_loads: PASS idle 3.8% and quarter load 32.1% of full load
+(105.978 mW), no macro enabled at idle``). The peak window draws 1.256 times the full-load
+standard-cell power. The share of each unit was not broken down.
 
-The layout of commit 7c6c914 (233,658 standard cells) drew 4.303, 35.241, 109.329 and 136.948 mW in the
-same windows, at the same record rates. This layout has 1.9% fewer cells and draws 19.0% less at idle
-and 3.5% to 5.3% less under load. Of the 0.82 mW saved at idle, 0.46 mW is in the clock group and
-0.34 mW in the combinational group. At full load and peak the clock group rose by 0.15 and 0.35 mW,
-while the sequential and combinational groups fell in every window. How much of the change is due to the RTL
-and how much to the layout was not separated, and the threshold-voltage mix of the cells is not among
-the check's outputs.
+The layout of commit fd208b1 (229,298 standard cells) drew 3.484, 33.375, 105.028 and 132.141 mW in
+the same windows, at the same record rates. This layout has 555 more cells and draws 0.52 mW more at
+idle, 0.50 mW of it in the clock group, and 0.7% to 1.9% more under load. How much of the change is
+due to the RTL (one register and the drop logic of the memory BIST hold) and how much to the new
+layout was not separated.
 
-On 4 threads the check took 336 s, and ``check-power-test`` took 305 s and failed as required, with idle
-at 100.0% of full load and 17 of the 20 macros enabled or clocked at idle.
+The check's own run took 303 s on 4 threads, and ``check-power-test`` failed as required, with idle at
+100.0% of full load and 17 of the 20 macros enabled or clocked at idle.

@@ -90,8 +90,9 @@ The new layout
 --------------
 
 ``make final`` rebuilt the layout of the RTL of commit 3390163 from synthesis in this build folder
-(15:49 to 16:05 on 2026-12-24, 4 threads), with every flow script as at fd208b1. The flow's own
-timing, from its final report:
+(15:49 to 16:05 on 2026-12-24, 4 threads). The layout scripts are those of fd208b1; the commits
+between changed only the hand-off views' check and tools/. The flow's own timing, from its final
+report:
 
 .. list-table::
    :header-rows: 1

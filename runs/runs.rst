@@ -305,3 +305,31 @@ the slow corner in ps, with the specification's derates and uncertainty.
      - 0 router markers
      - 56.49% starting utilization, 229,298 cells
      - commit fd208b1
+   * - bist_drop_layout (bist_drop.rst)
+     - GDS, RTL with the memory BIST drop
+     - +8.2 (flow; +12.9 placed)
+     - 0
+     - +12.1 (flow, FF)
+     - 0
+     - 0 router violations
+     - 56.45% starting utilization
+     - commit 3390163 (``make final``); the CI build of fa7c7ce gave the same DEF
+   * - signoff_bist_drop (signoff_bist_drop.rst)
+     - whole sign-off run of that layout in ``make signoff``, and the own checks
+     - +8.2 (flow), +11.0 (sign-off)
+     - 0
+     - +11.0 (sign-off, FF, both modes)
+     - 0
+     - 0 router markers
+     - 229,853 cells
+     - started at commit 3390163, own checks with the pending rows of fa7c7ce
+   * - views_bist_drop (views.rst)
+     - hand-off views of that layout
+     - view within 0.77 ps of flat at every port
+     -
+     - view within 0.05 ps of flat at every port but ``res_tready`` in both modes (3.74 ps below flat
+       at TT, pending)
+     -
+     -
+     -
+     - CI of 3390163 (failed on them) and ``make signoff``

@@ -1,6 +1,52 @@
 Hand-off views of the routed layout
 ===================================
 
+Layout of the RTL of commit 3390163
+-----------------------------------
+
+The views of this layout were written and checked twice: in the CI run of commit 3390163, where the
+check failed, and inside ``make signoff`` started at that commit (own checks from 19:30 to 20:04 on
+2026-12-24), where it passed with the rows that commit fa7c7ce added. Both builds have the same routed
+DEF, and both read the same slacks.
+
+The difference of ``rec_tvalid`` in ``shift`` is gone on this layout (that port's hold agrees with
+flat timing within 0.05 ps), and the CI run failed on the stale row. Instead, in both modes the views
+read ``res_tready``'s hold slack below flat timing by more than the tolerance of 2 ps, the view the
+pessimistic side:
+
+.. code-block:: text
+
+   func_ss: 2230 port slacks compared, largest difference -0.77 ps setup, -3.44 ps hold (view minus flat)
+   func_tt: 2230 port slacks compared, largest difference -0.67 ps setup, -3.74 ps hold (view minus flat)
+   func_ff: 2230 port slacks compared, largest difference -0.43 ps setup, -2.14 ps hold (view minus flat)
+   shift_ss: 2230 port slacks compared, largest difference -0.76 ps setup, -3.44 ps hold (view minus flat)
+   shift_tt: 2230 port slacks compared, largest difference -0.67 ps setup, -3.74 ps hold (view minus flat)
+   shift_ff: 2230 port slacks compared, largest difference -0.43 ps setup, -2.14 ps hold (view minus flat)
+   PENDING func_ss: res_tready hold slack -246.42 ps in the view, -242.98 ps flat, differs by -3.44 ps (view_func_res_tready_hold)
+   PENDING func_tt: res_tready hold slack -203.53 ps in the view, -199.79 ps flat, differs by -3.74 ps (view_func_res_tready_hold)
+   PENDING func_ff: res_tready hold slack -180.96 ps in the view, -178.82 ps flat, differs by -2.14 ps (view_func_res_tready_hold)
+   PENDING shift_ss: res_tready hold slack -246.42 ps in the view, -242.98 ps flat, differs by -3.44 ps (view_shift_res_tready_hold)
+   PENDING shift_tt: res_tready hold slack -203.53 ps in the view, -199.79 ps flat, differs by -3.74 ps (view_shift_res_tready_hold)
+   PENDING shift_ff: res_tready hold slack -180.96 ps in the view, -178.82 ps flat, differs by -2.14 ps (view_shift_res_tready_hold)
+   view check: the views agree with the layout (tolerance 2.0 ps), but for 6 pending differences
+
+Every other port is within 0.77 ps (setup) and 0.05 ps (hold).
+
+One probe was run, on the CI build in a flat session of ``func`` at SS with the view's constraints
+and every input at the clock edge. Flat timing's worst hold path from ``res_tready`` rises through the
+input buffer and four gates to ``u_result_packer.read_row[11]`` (data 120.38 ps, required 363.36 ps,
+slack -242.98 ps); falling, it reads -224.60 ps. With the port's input slew set to 0, 40 and 160 ps,
+flat timing read -242.98, -235.62 and -227.28 ps rising and -224.60, -215.63 and -199.53 ps falling.
+The view's hold table for ``res_tready`` at a clock slew of 0 reads 246.42, 239.06 and 230.72 ps
+rising and 226.86, 217.89 and 201.79 ps falling at the same slews: a constant 3.44 ps (rising) and
+2.26 ps (falling) above flat at each. The offset therefore does not come from the table's slew points
+but from the layout tool's timing-view writer. It was not traced further; the cut method used for
+``rec_tvalid`` below (84 minutes to generate) was not run on it. The view is not mended, and the two
+rows in signoff/pending list the difference with a bound of 4 ps in each mode.
+
+Layout of commit fd208b1
+------------------------
+
 The views of the routed layout of commit fd208b1 were written and checked inside ``make signoff`` at
 that commit (own checks from 05:34 to 06:08 on 2026-12-24). One layout session wrote the abstract and
 the netlist with supply connections, one for each mode and corner wrote the timing view and the flat
@@ -9,7 +55,7 @@ again on the same views after the pending list gained its view row, with ``make 
 check-views-test`` and nothing rebuilt.
 
 Result
-------
+~~~~~~
 
 In the ``shift`` mode the views read ``rec_tvalid``'s hold slack below flat timing of the routed block
 by more than the tolerance of 2 ps at every corner, with the view the pessimistic side. In the sign-off
@@ -47,7 +93,7 @@ Every other port is within 0.83 ps (setup) and 0.01 ps (hold). The abstract has 
 all open to the edge, and 2,338 obstructions, and the seven views name the netlist's 1,196 ports.
 
 Cause of the ``rec_tvalid`` difference
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flat session of ``shift`` at SS reads the hold check of ``rec_tvalid`` rising at
 ``u_rec_ingress.write_q``'s D pin, through ``remap41361`` and ``_262056_``: data 116.11 ps, clock
@@ -79,14 +125,14 @@ is not mended, and the difference stands in the pending list (``view_shift_rec_t
 4.5 ps). The cut, its generator and the comparison are kept with the tool notes.
 
 Test of the check
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make check-views-test`` saw the check fail on the fast corner's flat slack against the slow view,
 on the abstract as written, on the three ``shift`` differences without a pending list, with the row's
 bound lowered to 0.5 ps, and on a pending view row that names a port without a difference.
 
 Earlier run
------------
+~~~~~~~~~~~
 
 The first run, on the signed-off layout of commit 0c0d8ce, found two faults of the views as the layout
 tool writes them. The view writer keeps the derates in the input checks but leaves them out of the
@@ -98,7 +144,7 @@ obstructions to the die outline and opens every pin, and a notch pin also gets t
 With both corrected, every port agreed within 0.73 ps.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The GDS, netlist and SPEF are copies of the routed layout's, which the sign-off run judges. The views
 are timed with the flow's single extraction, not with sign-off's corner parasitics, and their timing

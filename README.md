@@ -9,58 +9,57 @@ degree above 16.
 
 <img src="runs/sra_routed.png" alt="routed layout" width="420">
 
-The routed layout of commit fd208b1 (`make picture`), 365 x 274 um with the gather engine's notch at
+The routed layout of the RTL of commit 3390163 (`make picture`), 365 x 274 um with the gather engine's notch at
 the north-east corner.
 
 ## Targets and results
 
-The RTL, testbench and documents are newer than the layout of the table: a memory BIST request now
-drops the descriptor beats of every batch that the record input has not begun, so that descriptors
-two batches ahead no longer keep the run from starting (doc/interface.rst, memory BIST row; testbench
-`csr_bist`, which ends with the `bist_drop` scenes). The layout of that RTL and its sign-off are not yet
-recorded here; until they are, the figures below are those of commit fd208b1.
+Sign-off figures come from the whole sign-off run of `make signoff` started at commit 3390163 on the
+layout of its RTL, which ended SIGNOFF PASS with 29 checks and no sign-off item pending
+(runs/signoff_bist_drop.rst, runs/signoff.csv). Figures of the project's own checks come from the same
+`make signoff`, which ran every own check and the tests of those checks on the same build with the
+pending rows of commit fa7c7ce, and passed, unless the last column names another run. The table of
+runs is [runs/runs.rst](runs/runs.rst).
 
-Sign-off figures come from the whole sign-off run of `make signoff` at commit fd208b1, which ended
-SIGNOFF PASS with 29 checks and no sign-off item pending (runs/signoff_line_mixed.rst,
-runs/signoff.csv). Figures of the project's own checks come from the same `make signoff`, which ran
-every own check and the tests of those checks on the same build, unless the last column names
-another run. One own check failed there, the hand-off views in the `shift` mode. Its one
-difference, which the layout tool's view writer makes, is now listed in signoff/pending with a bound,
-and the check passes with it (runs/views.rst, "What is open"). The table of runs is [runs/runs.rst](runs/runs.rst). This layout differs from that of
-release 1.0: the gain stage no longer loses cycles at batch ends (commit df05bd4), the supply bumps
-stand at the required 50 um pitch with a denser M8 and M9 mesh (5f9ab9d), the layout's timing repair
-prices area lower (e020b8e, 4a82452), and the record input keeps line rate when the degrees vary: the
-candidate queue's stall counts only the entries it holds, the descriptor ingress writes the vertex
-table through two write registers, and the floorplan's pin-channel mouths are 6 um (fd208b1).
-runs/batch_end.rst and runs/line_mixed.rst give the cause, fix and trials of each.
+This layout differs from that of release 1.0: the gain stage no longer loses cycles at batch ends
+(commit df05bd4), the supply bumps stand at the required 50 um pitch with a denser M8 and M9 mesh
+(5f9ab9d), the layout's timing repair prices area lower (e020b8e, 4a82452), the record input keeps
+line rate when the degrees vary (the candidate queue's stall counts only the entries it holds, the
+descriptor ingress writes the vertex table through two write registers, and the floorplan's
+pin-channel mouths are 6 um, fd208b1), and a memory BIST request no longer hangs the block when the
+descriptors run two batches ahead of the records: the run drops every batch that the record input has
+not begun, and the descriptor ingress drops the beats of such a batch instead of waiting for a table
+buffer that only a dropped batch holds (3390163; doc/interface.rst, memory BIST row). runs/batch_end.rst,
+runs/line_mixed.rst and runs/bist_drop.rst give the cause, fix and trials of each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +12.1 ps setup (func, SS), +118.3 TT, +172.0 FF | signoff_line_mixed |
-| hold, SS and FF, both modes | met | +29.3 ps SS; +10.3 ps FF (func), +8.8 ps FF (shift) | signoff_line_mixed |
-| core clock and hold, flow's own extraction | met | +10.7 ps setup SS, +29.7 / +12.0 ps hold SS / FF; the placement stage ends at -0.4 ps, listed in signoff/pending | layout flow's final report, `make signoff` |
-| global routing overflow, router markers | none | 0 gcell edges over their tracks, 0 markers | `make signoff`, signoff_line_mixed |
+| core clock, SS 0.63 V 100 C, 5% OCV | 714 ps | +11.0 ps setup (func, SS), +125.1 TT, +182.9 FF | signoff_bist_drop |
+| hold, SS and FF, both modes | met | +25.7 ps SS; +11.0 ps FF (both modes) | signoff_bist_drop |
+| core clock and hold, flow's own extraction | met | +8.2 ps setup SS, +26.8 / +12.1 ps hold SS / FF; the placement stage ends at +12.9 ps | layout flow's final report, `make final` and CI of fa7c7ce |
+| global routing overflow, router markers | none | 0 gcell edges over their tracks, 0 markers | signoff_bist_drop |
 | sort network latency | at most 11 cycles | 10 cycles | `make check-sorter-latency` |
-| throughput, one community per record: 64 vertices a batch (degrees 9 and 8), 1,024 (degree 8), and 64 to 263 (degrees 1 to 15 in pairs that sum to 16); descriptors two batches ahead or started with the records | 8 records per cycle | 8.0000 in all six runs; every beat offered from the third batch on is taken, which the run requires | testbench `throughput` |
+| throughput, one community per record: 64 vertices a batch (degrees 9 and 8), 1,024 (degree 8), and 64 to 263 (degrees 1 to 15 in pairs that sum to 16); descriptors two batches ahead or started with the records | 8 records per cycle | 8.0000 in all six runs; every beat offered from the third batch on is taken, which the run requires | testbench `throughput`, in signoff_bist_drop |
 | throughput, degrees 1 to 15, average 8 | 8 records per cycle | 8.0000, held to the same rule | testbench `throughput` |
 | throughput, workload with spilled vertices | 7.99 records per cycle | 7.9922 | testbench `workload`, which fails below 7.99 |
 | last record beat to last result, no spilled vertex | at most 31 cycles, given in the specification | 28 to 31 cycles over the seven runs; the run fails above 31 | testbench `throughput` |
 | peak: free sorter slots filled by spill passes | the share that the return rate allows | 0.9111 (82 of 90); the run fails below 0.75 | testbench `peak` |
-| SLVT share | at most 25% of cells | 11.18% routed (25,633 of 229,298) | `make check-shares-final` |
-| starting utilization | 56% +/- 0.5 | 56.49% | `make check` |
-| flops behind clock gates | at least 92% | 99.89% (51,186 of 51,244) | `make check-shares-final` |
-| idle and quarter-load power | 15% and 40% of full load | 3.3% and 31.8% of 105.0 mW | `make check-power` |
+| memory BIST with traffic, descriptors up to two batches ahead | the run starts once the kept batches have drained | `mbist_done` 2,571 cycles after the records' last result, 2,680 to 2,682 after a request between batches; the scenes fail beyond 3,000 | testbench `csr_bist` (its `bist_drop` scenes) |
+| SLVT share | at most 25% of cells | 11.31% routed (25,986 of 229,853) | `make check-shares-final` |
+| starting utilization | 56% +/- 0.5 | 56.45% | `make check` |
+| flops behind clock gates | at least 92% | 99.88% (51,186 of 51,245) | `make check-shares-final` |
+| idle and quarter-load power | 15% and 40% of full load | 3.8% and 32.1% of 106.0 mW | `make check-power` |
 | no SRAM enabled while idle | none | 0 of 20 macros clocked or enabled | `make check-power` |
-| peak standard-cell power | no budget | 132.1 mW, 1.258 times full load | `make check-power` |
-| static IR drop at 1.25 x peak load, bumps at 50 um | 3% per rail | VDD 2.24%, VSS 2.43% | `make check-ir` |
-| static IR drop at peak load, sign-off | 2.4% per rail | VDD 13.4 mV (1.91%), VSS 14.7 mV (2.10%) | signoff_line_mixed |
-| power over the peak run, sign-off | reported | 201.1 mW at TT, with the macros' estimates | signoff_line_mixed |
-| DRC, kit deck | no class of error beyond a stock block's | 0 judged markers in 208 of 1,036 windows | signoff_line_mixed |
-| coverage | 90% of lines and branches | 100% of lines and 99.4% of branches | signoff_line_mixed, and CI |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff_line_mixed, and CI |
-| cells | about 85,000 (estimate) | 181,906 synthesized besides the macros, 229,298 placed and routed; by unit in doc/plan.rst | signoff_line_mixed; `scripts/unit_sizes.py` |
-| die area, notch counted | at most 101,000 um2 (locked goal) | 100,143 um2 | signoff_line_mixed |
-| hand-off views against the routed layout | every port's slack as flat, within 2 ps | every port within 0.83 ps but one, listed in signoff/pending: `rec_tvalid` hold in `shift` 2.41 to 4.35 ps below flat (view pessimistic, bound 4.5 ps) | `make check-views`, runs/views.rst |
+| peak standard-cell power | no budget | 133.1 mW, 1.256 times full load | `make check-power` |
+| static IR drop at 1.25 x peak load, bumps at 50 um | 3% per rail | VDD 2.09%, VSS 2.33% | `make check-ir` |
+| static IR drop at peak load, sign-off | 2.4% per rail | VDD 12.6 mV (1.79%), VSS 14.2 mV (2.03%) | signoff_bist_drop |
+| power over the peak run, sign-off | reported | 202.2 mW at TT, with the macros' estimates | signoff_bist_drop |
+| DRC, kit deck | no class of error beyond a stock block's | 0 judged markers in 208 of 1,036 windows | signoff_bist_drop |
+| coverage | 90% of lines and branches | 100% of lines and 99.4% of branches | signoff_bist_drop, and CI |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff_bist_drop, and CI |
+| cells | about 85,000 (estimate) | 181,310 synthesized besides the macros, 229,853 placed and routed; by unit in doc/plan.rst | signoff_bist_drop; `scripts/unit_sizes.py` |
+| die area, notch counted | at most 101,000 um2 (locked goal) | 100,143 um2 | signoff_bist_drop |
+| hand-off views against the routed layout | every port's slack as flat, within 2 ps | every port within 0.77 ps but `res_tready`, listed in signoff/pending: its hold in both modes 2.14 to 3.74 ps below flat (view pessimistic, bound 4 ps) | `make check-views`, runs/views.rst |
 | nothing of the block in the notch | none | 0 shapes | `make check-notch` |
 
 ## Release 1.0
@@ -94,18 +93,19 @@ open", none of which is on the pending list.
 
 | Deliverable | Where | Commit | Run that made or checked it |
 |---|---|---|---|
-| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at fd208b1 (descriptor write registers, last-result bound) and by the commit of this README (cell counts of the netlist of fd208b1) | a document; the model's tests and the testbench hold the design to it |
-| reference model | model/ | fd208b1 (cases `line_mixed` and `bank_stall` added to the case generator) | its 37 tests, passed in the CI run of fb47038 |
-| testbench | tb/, tests/cases/ | fd208b1 (`line_mixed` in `throughput`, `bank_stall` in `random`, last-result bound) | sign-off's bench at fd208b1: twelve runs, 100% of lines and 99.4% of branches, 30 of 30, 18 of 20 (runs/signoff_line_mixed.rst) |
-| fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in `make signoff` at fd208b1: cells start at 56.49% |
-| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | fd208b1 | `make signoff`, every stage from synthesis redone, layout in 20 min 40 s, DEF byte for byte that of a trial in a copy of the tree (runs/signoff_line_mixed.rst) |
-| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png, method and figures in doc/ir_check.rst | fd208b1 layout | `make check-ir`, the `peak` case at 1.25 times with bumps at 50 um: VDD 2.24%, VSS 2.43% |
-| power at zero, quarter and full load | doc/power_check.rst | fd208b1 layout | `make check-power` from testbench activity: 3.3% and 31.8% of 105.0 mW, peak 132.1 mW |
-| scan simulation on the final netlist | `make check-scan-shift` | fd208b1 layout | 32 chains of 1,601 to 1,602 flops, none differs |
-| memory BIST simulation on the final netlist | `make check-bist-netlist` | fd208b1 layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found |
-| hand-off views | `make handoff` (build/handoff/) | fd208b1 layout | `make check-views` passes with one listed difference, `rec_tvalid` hold in `shift` 2.41 to 4.35 ps below flat (tolerance 2 ps, pending bound 4.5 ps); every other port within 0.83 ps (runs/views.rst) |
-| integration notes | doc/integration.rst | the commit of this README | measured on the fd208b1 layout, as each figure there says, a few on earlier layouts |
-| sign-off record | runs/signoff_line_mixed.rst, runs/signoff.csv | fd208b1 | SIGNOFF PASS, 29 checks, no sign-off item pending |
+| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at 3390163 (memory BIST rule in the interface manual) and by the commit of this README (cell counts of the netlist of 3390163) | a document; the model's tests and the testbench hold the design to it |
+| reference model | model/ | 3390163 (cases `bist_ahead` and `bist_between` added to the case generator) | its 37 tests, passed in the CI run of fa7c7ce |
+| testbench | tb/, tests/cases/ | 3390163 (`bist_drop` scenes at the end of `csr_bist`) | sign-off's bench in signoff_bist_drop: twelve runs, 100% of lines and 99.4% of branches, 30 of 30, 18 of 20, three fault patches caught (runs/signoff_bist_drop.rst) |
+| fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in signoff_bist_drop: cells start at 56.45% |
+| database rebuilt from scripts | `make final` (6_final.odb and .gds under build/pnr/results/) | 3390163 | `make final` from synthesis in 16 min; CI of fa7c7ce from an empty build folder gave the same routed DEF byte for byte (runs/signoff_bist_drop.rst) |
+| full-load IR maps of both rails | runs/sra_ir_vdd.png, runs/sra_ir_vss.png, method and figures in doc/ir_check.rst | 3390163 layout | `make check-ir`, the `peak` case at 1.25 times with bumps at 50 um: VDD 2.09%, VSS 2.33% |
+| power at zero, quarter and full load | doc/power_check.rst | 3390163 layout | `make check-power` from testbench activity: 3.8% and 32.1% of 106.0 mW, peak 133.1 mW |
+| scan simulation on the final netlist | `make check-scan-shift` | 3390163 layout | 32 chains of 1,601 to 1,602 flops, none differs |
+| memory BIST simulation on the final netlist | `make check-bist-netlist` | 3390163 layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found |
+| hand-off views | `make handoff` (build/handoff/) | 3390163 layout | `make check-views` passes with the listed differences of `res_tready` hold in both modes, 2.14 to 3.74 ps below flat (tolerance 2 ps, pending bound 4 ps); every other port within 0.77 ps (runs/views.rst) |
+| integration notes | doc/integration.rst | the commit of this README | measured on the 3390163 layout, as each figure there says, a few on earlier layouts |
+| sign-off record | runs/signoff_bist_drop.rst, runs/signoff.csv | 3390163 | SIGNOFF PASS, 29 checks, no sign-off item pending |
+| sign-off record of the mixed-degree layout | runs/signoff_line_mixed.rst | fd208b1 | SIGNOFF PASS, 29 checks, no sign-off item pending |
 | sign-off record of the previous layout | runs/signoff_batch_end.rst | 3ce718d | SIGNOFF PASS, 29 checks, nothing pending |
 | sign-off record of release 1.0 | runs/signoff_whole.rst | 015a355 | SIGNOFF PASS, 29 checks, nothing pending |
 | release sign-off | runs/release.rst | 05e246a (`v1.0`) | `make signoff RELEASE=1` from a clean checkout: SIGNOFF PASS, 30 checks, figures as recorded; own checks and their tests passed |
@@ -127,14 +127,15 @@ Open, and listed in signoff/pending (the project's own rows, which sign-off igno
 * `place_setup_slack` was listed while the placement stage of the fd208b1 layout ended at -0.4 ps;
   the layout of the newer RTL ends placement at +12.9 ps in the flow's timing, so the row is gone.
 
-CI of commit 3390163 from a clean clone with an empty HOME (18:06 to 18:30 on 2026-12-24) passed the
-model tests, the function checks, the layout, both gates and the floorplan check, and stopped at the
-view check on the `res_tready` differences above, before their rows existed; the equivalence proofs
-and the early sign-off did not run. CI passed from a clean clone of 3560c35 with an empty HOME in 46 min (10:28 to 11:14 on 2026-12-24):
-model tests, function checks, the layout with the same routed timing (+10.7 ps setup SS, +12.0 ps
-hold FF), both gates, the floorplan and view checks with their tests, both proofs and the early
-sign-off. The later commit 37ee1b5 only adds the view writer's case to tools/. CI of d600f32 had
-stopped at the view check, before the view row existed.
+CI of commit fa7c7ce from a clean clone with an empty HOME passed in 32 min (19:30 to 20:02 on
+2026-12-24): model tests, function checks, the layout with the same routed DEF as the sign-off build
+(+8.2 ps setup SS, +12.1 ps hold FF), both gates, the floorplan and view checks with their tests, both
+proofs and the early sign-off. The commit of this README changes only documents, run records, the
+picture and IR maps, and the unit-count script. CI of commit 3390163 had stopped at the view check,
+before the `res_tready` rows existed (runs/signoff_bist_drop.rst).
+
+The layout of 3390163 is a full rebuild from synthesis; no ECO or metal patch was used for it, and
+the tree holds none.
 
 Known weaknesses:
 
@@ -142,7 +143,7 @@ Known weaknesses:
   The specification derives both bounds, but the 9% that the landing stage's wait behind a full
   bucket costs was counted in simulation, not derived, so the floor sits between the one- and
   two-compaction bounds rather than at the highest share.
-* Two mutants of the control draw survive at fd208b1, 99 (the reset term of a queue entry's clock
+* Two mutants of the control draw survive at 3390163, as at fd208b1, 99 (the reset term of a queue entry's clock
   gate) and 100 (a carry of an event counter), for the reasons that runs/mutants.rst gives; no legal
   test within the bench's time shows them.
 * The last-result figure of at most 31 cycles is measured over the testbench's runs and twelve
@@ -153,15 +154,15 @@ Known weaknesses:
   inside the box (doc/integration.rst).
 * The hand-off has one SPEF for the three corners, not one per corner: the layout flow extracts
   with the kit's single set of wire resistance and capacitance, and sign-off read the same wire
-  capacitance at SS, TT and FF (293.8 pF on the fd208b1 layout). A chip that derates wires by corner
+  capacitance at SS, TT and FF (326.1 pF on the 3390163 layout). A chip that derates wires by corner
   must do so itself.
 * The macros have typical timing views and estimated power only, so every figure through them is an
   estimate.
-* The IR margin is small with the bumps at 50 um: the block takes about 75% (VDD) and 81% (VSS) of
+* The IR margin is small with the bumps at 50 um: the block takes about 70% (VDD) and 78% (VSS) of
   the 3% budget at 1.25 times peak. M8 and M9 are already near the kit's widest straps.
 * The flow's own timing of the shift mode reads the AXI4-Lite input paths several ps more generously
   than sign-off (runs/hold_modes.rst), so their hold margin rests on the general 12 ps target.
-* Hold at FF is met by 8.8 ps (shift) and 10.3 ps (func) in the block alone. The block was not timed
+* Hold at FF is met by 11.0 ps (both modes) in the block alone. The block was not timed
   flat inside a top here, so the chip should time its instances flat, with both netlists and SPEF,
   before tape-out.
 
@@ -176,8 +177,11 @@ new line-rate cases of the testbench failed on the RTL before it, runs/batch_end
 cells and starts the cells at 56.50%, inside 56% +/- 0.5. A fourth, after the sign-off of 3ce718d,
 counts only held entries in the candidate queue's stall and adds a second descriptor write register
 (the new case `line_mixed` of `throughput` failed on the RTL before it, runs/line_mixed.rst); its
-synthesis gives 181,906 cells besides the 20 macros, 51,244 of them flops, and starts the cells at 56.49%. Any further
-RTL change needs a reason from a report, a review or a failing test.
+synthesis gave 181,906 cells besides the 20 macros, 51,244 of them flops, and started the cells at 56.49%. A
+fifth, 3390163, drops the descriptor beats of batches that a memory BIST run drops (the new
+`bist_drop` scenes of `csr_bist` failed on the RTL before it, runs/bist_drop.rst); its synthesis gives
+181,310 cells, 51,245 of them flops, and starts the cells at 56.45%. Any further RTL change needs a
+reason from a report, a review or a failing test.
 
 Those changes added about 2,300 cells, and the floorplan check then read the cells starting at 56.52%
 of the frozen outline, outside 56% +/- 0.5. The outline was therefore changed after freeze, at commit
@@ -210,11 +214,12 @@ platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the tools n
     make picture     # runs/sra_routed.png
 
 `build/` is a work folder; make it a link to a disk with room. Every result rebuilds from the
-committed files. `make ci` took 22 to 30 minutes on 4 threads from clean checkouts of earlier
+committed files. `make ci` took 22 to 32 minutes on 4 threads from clean checkouts of earlier
 commits, and 46 minutes at 3560c35.
 `make signoff` runs outside CI and alone: at commit fd208b1 it took 20 min 40 s to redo the layout
 from synthesis, 2 h 56 min for the sign-off run on 12 cores (`SIGNOFF_CORES`) and 34 minutes for the
-own checks and their tests; earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run
+own checks and their tests; started at 3390163 on a built layout, 3 h 20 min for the sign-off run and
+34 minutes for the own checks; earlier whole runs peaked at 39.6 GB of memory, so nothing heavy may run
 beside one.
 
 ## Layout of the repository

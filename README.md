@@ -93,7 +93,7 @@ open", none of which is on the pending list.
 
 | Deliverable | Where | Commit | Run that made or checked it |
 |---|---|---|---|
-| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at 3390163 (memory BIST rule in the interface manual) and by the commit of this README (cell counts of the netlist of 3390163) | a document; the model's tests and the testbench hold the design to it |
+| specification | doc/plan.rst, with the interface manual doc/interface.rst | frozen with the RTL at 31bd0c4; last changed at 3390163 (memory BIST rule in the interface manual) and at fa7c7ce (cell counts of the netlist of 3390163) | a document; the model's tests and the testbench hold the design to it |
 | reference model | model/ | 3390163 (cases `bist_ahead` and `bist_between` added to the case generator) | its 37 tests, passed in the CI run of fa7c7ce |
 | testbench | tb/, tests/cases/ | 3390163 (`bist_drop` scenes at the end of `csr_bist`) | sign-off's bench in signoff_bist_drop: twelve runs, 100% of lines and 99.4% of branches, 30 of 30, 18 of 20, three fault patches caught (runs/signoff_bist_drop.rst) |
 | fixed outline | flow/outline.py, OUTLINE_ROWS in flow/config.mk | fixed at 1,014 rows at 31bd0c4; 1,015 rows since 73be5af | floorplan check in signoff_bist_drop: cells start at 56.45% |
@@ -103,7 +103,7 @@ open", none of which is on the pending list.
 | scan simulation on the final netlist | `make check-scan-shift` | 3390163 layout | 32 chains of 1,601 to 1,602 flops, none differs |
 | memory BIST simulation on the final netlist | `make check-bist-netlist` | 3390163 layout | mbist_done after 2,564 cycles, mbist_fail 0, and a stuck bit found |
 | hand-off views | `make handoff` (build/handoff/) | 3390163 layout | `make check-views` passes with the listed differences of `res_tready` hold in both modes, 2.14 to 3.74 ps below flat (tolerance 2 ps, pending bound 4 ps); every other port within 0.77 ps (runs/views.rst) |
-| integration notes | doc/integration.rst | the commit of this README | measured on the 3390163 layout, as each figure there says, a few on earlier layouts |
+| integration notes | doc/integration.rst | 3119f8c | measured on the 3390163 layout, as each figure there says, a few on earlier layouts |
 | sign-off record | runs/signoff_bist_drop.rst, runs/signoff.csv | 3390163 | SIGNOFF PASS, 29 checks, no sign-off item pending |
 | sign-off record of the mixed-degree layout | runs/signoff_line_mixed.rst | fd208b1 | SIGNOFF PASS, 29 checks, no sign-off item pending |
 | sign-off record of the previous layout | runs/signoff_batch_end.rst | 3ce718d | SIGNOFF PASS, 29 checks, nothing pending |
@@ -127,11 +127,13 @@ Open, and listed in signoff/pending (the project's own rows, which sign-off igno
 * `place_setup_slack` was listed while the placement stage of the fd208b1 layout ended at -0.4 ps;
   the layout of the newer RTL ends placement at +12.9 ps in the flow's timing, so the row is gone.
 
-CI of commit fa7c7ce from a clean clone with an empty HOME passed in 32 min (19:30 to 20:02 on
+CI of commit 3119f8c, which holds the figures of this README, passed from a clean clone with an
+empty HOME in 35 min (20:39 to 21:14 on 2026-12-24), with the same checks and results as that of
+fa7c7ce. CI of commit fa7c7ce from a clean clone with an empty HOME passed in 32 min (19:30 to 20:02 on
 2026-12-24): model tests, function checks, the layout with the same routed DEF as the sign-off build
 (+8.2 ps setup SS, +12.1 ps hold FF), both gates, the floorplan and view checks with their tests, both
-proofs and the early sign-off. The commit of this README changes only documents, run records, the
-picture and IR maps, and the unit-count script. CI of commit 3390163 had stopped at the view check,
+proofs and the early sign-off. Commit 3119f8c changed only documents, run records and the IR maps, and the commit after it only
+this paragraph. CI of commit 3390163 had stopped at the view check,
 before the `res_tready` rows existed (runs/signoff_bist_drop.rst).
 
 The layout of 3390163 is a full rebuild from synthesis; no ECO or metal patch was used for it, and
